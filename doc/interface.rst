@@ -309,7 +309,9 @@ accepted as soon as its ready is high.
 
 Counted from the rise of the reset input, each ready output of the domain is low at the first and second rising edges
 of its clock and can be high from the third. A request offered from the release on, whose ready no other condition
-holds low, is therefore taken at the third edge. An APB staging write whose setup phase is at the first edge takes
+holds low, is therefore taken at the third edge. The AXI slave is the exception. Its synchronizer has a third stage
+in the north band, next to the AXI pins, so ``axi_awready``, ``axi_wready`` and ``axi_arready`` are also low at the
+third edge and can be high from the fourth, where an AXI request offered from the release on is taken. An APB staging write whose setup phase is at the first edge takes
 one wait state and completes at the third, and one whose setup phase is at the second edge completes at the third
 with no wait state.
 
@@ -327,7 +329,7 @@ The outcome of a reset of one domain alone is given below.
      - unaffected
    * - Ready outputs
      - ``vc_gather_ready``, ``vc_ls_ready``, ``axi_awready``, ``axi_wready`` and ``axi_arready`` low from the
-       assertion until release
+       assertion until release (the AXI readies one cycle longer)
      - ``apb_pready`` low from the assertion until release
    * - Valid outputs
      - ``vc_resp_valid``, ``axi_bvalid`` and ``axi_rvalid`` low from the first rising edge of ``clk`` in reset. A

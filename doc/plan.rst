@@ -404,11 +404,14 @@ it sees the request.
 ----------
 
 Each domain has its own ``tcm_reset_sync`` (asynchronous assertion, release at the second rising edge of its clock
-after the reset input rises), bypassed when ``test_mode`` is 1. Every other flip-flop has a synchronous reset or
-none, because ASAP7 has no scan flip-flop with an asynchronous reset, and only valid bits, pointers, counters, state
-and configuration are reset. The tile registers the top's synchronized reset once more. Each ready output of a
-domain is ANDed with its synchronizer output, so it falls as soon as the reset asserts, and no port accepts a
-transfer while the logic behind it is in reset.
+after the reset input rises), bypassed when ``test_mode`` is 1. Every other flip-flop has a synchronous reset or none,
+because ASAP7 has no scan flip-flop with an asynchronous reset, and only valid bits, pointers, counters, state and
+configuration are reset. The tile registers the top's synchronized reset once more. Each ready output of a domain is
+ANDed with its synchronizer output, so it falls as soon as the reset asserts, and no port accepts a transfer while the
+logic behind it is in reset. The AXI slave has a synchronizer of its own with a third stage in the north band, because
+its readies reach the north pins with 0.6 ns of the 1.111 ns period taken outside, and a path from the south band's
+synchronizer across the die missed that by up to 100 ps at placement (runs/top_place.rst). Synthesis merges its first
+two stages with the core synchronizer's, and the AXI readies rise one cycle after the others.
 
 A reset of one domain resets only that domain. A core reset drops every request in flight without a response,
 clears the conflict counters and returns the live configuration to 0, and APB accesses that need the core wait
@@ -431,12 +434,14 @@ top core chains      ``clk``       32 to 38               about 1,330
 top APB chain        ``apb_pclk``  39                     about 150
 ===================  ============  =====================  =====================
 
-The tile declares its four chains on its own ``scan_in`` and ``scan_out`` ports. ``scan_out`` is tied to 0 in the RTL
-and the flow stitches the chains. In the ``shift`` mode both clock ports run at 10 ns, and the constraints set the
-scan enable by case analysis on the scan flip-flops' SE pins, not on the port. The clock gates' test enables stay
-free, because OpenSTA passes no clock edge through an ICG whose enable is held at 1, and the constraints stop with an
-error if any scan flip-flop is left without a clock. The flow's constraints leave ``scan_enable`` free in all
-mode to let shift paths get hold repair.
+Each tile chain starts and ends at a top flip-flop beside its scan pins in the south band, so the wires to the
+northern tiles run between flip-flops and the scan ports keep their 40% budget in the functional mode. The tile
+declares its four chains on its own ``scan_in`` and ``scan_out`` ports. ``scan_out`` is tied to 0 in the RTL and the
+flow stitches the chains. In the ``shift`` mode both clock ports run at 10 ns, and the constraints set the scan enable
+by case analysis on the scan flip-flops' SE pins, not on the port. The clock gates' test enables stay free, because
+OpenSTA passes no clock edge through an ICG whose enable is held at 1, and the constraints stop with an error if any
+scan flip-flop is left without a clock. The flow's constraints leave ``scan_enable`` free in all mode to let shift
+paths get hold repair.
 
 8.4 Clock gating
 ----------------

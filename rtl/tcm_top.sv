@@ -101,11 +101,14 @@ module tcm_top
     .rst_n_out (core_rst_n)
   );
 
-  // The AXI readies are meant to be gated by a reset synchronizer of their
-  // own in the north band, 600 um from the south one. Synthesis merges the
-  // two identical synchronizers, so this one has no effect on the netlist
-  // until they are kept apart.
-  tcm_reset_sync u_north_reset_sync (
+  // The AXI readies are gated by a synchronizer of their own, with a third
+  // stage that stands in the north band, 600 um from the south one, so the
+  // readies' paths to the north pins start next to them. Its first two
+  // stages equal the core synchronizer's and may be merged with them by
+  // synthesis; the third keeps the AXI slave in reset one cycle longer.
+  tcm_reset_sync #(
+    .STAGES (3)
+  ) u_north_reset_sync (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),

@@ -1344,16 +1344,19 @@ module tcm_top_tb;
     read_burst(stim.build_burst(16'(row * 128), 2, 4, BURST_INCR, 8'd33));
   endtask
 
-  // With nothing else holding a ready, each request is taken at the third rising edge after rst_n rises.
+  // With nothing else holding a ready, each vector core request is taken at the third rising edge after rst_n
+  // rises, and each AXI request at the fourth.
   task automatic check_first_cycle(input int release_cycle, input bit exact);
+    int expected;
     wait_mark_done(30, 300, "gather offered at the release");
     wait_mark_done(31, 300, "store offered at the release");
     wait_mark_done(32, 300, "AXI write offered at the release");
     wait_mark_done(33, 300, "AXI read offered at the release");
     for (int m = 30; m <= 33; m++) begin
-      if (sb.mark_accept[m] - release_cycle > 8 || (exact && sb.mark_accept[m] - release_cycle != 3)) begin
+      expected = m >= 32 ? 4 : 3;
+      if (sb.mark_accept[m] - release_cycle > 8 || (exact && sb.mark_accept[m] - release_cycle != expected)) begin
         fail($sformatf("request %0d offered at the release was accepted at rising edge %0d after it%s", m,
-                       sb.mark_accept[m] - release_cycle, exact ? ", expected 3" : ""));
+                       sb.mark_accept[m] - release_cycle, exact ? $sformatf(", expected %0d", expected) : ""));
       end
     end
   endtask
