@@ -1,0 +1,40 @@
+name,figure,value
+tcm_tile,bench_apb_reset_commits_applied,3
+tcm_tile,bench_apb_reset_commits_cancelled,3
+tcm_tile,bench_checked_elements,2400
+tcm_tile,bench_cycles,1086
+tcm_tile,bench_gather_latency_cycles,13
+tcm_tile,bench_gather_latency_spread_cycles,0
+tcm_tile,bench_gathers_per_cycle,0.958
+tcm_tile,bench_latency_gathers,86
+tcm_tile,bench_max_in_flight,32
+tcm_tile,bench_peak_accept_per_cycle,1
+tcm_tile,bench_peak_banks_00ff_gathers_per_cycle,1
+tcm_tile,bench_peak_banks_5555_gathers_per_cycle,1
+tcm_tile,bench_peak_banks_aaaa_gathers_per_cycle,1
+tcm_tile,bench_peak_banks_ff00_gathers_per_cycle,1
+tcm_tile,bench_peak_gathers_per_cycle,1
+tcm_tile,bench_peak_response_per_cycle,1
+tcm_tile,bench_ring_full_in_flight,31
+tcm_tile,bench_unchecked_elements,0
+tcm_tile,bench_weights_backlog_requests,10
+tcm_tile,bench_weights_dma_wait_cycles,9
+tcm_tile,bench_weights_gather_turn_ratio_least,4
+tcm_tile,bench_weights_gather_turn_ratio_most,4
+tcm_tile,bench_weights_ls_turn_ratio_least,0.245
+tcm_tile,bench_weights_ls_turn_ratio_most,0.25
+tcm_tile,bench_weights_ls_wait_cycles,1
+tcm_tile,bench_workload_end_ns,1208.2
+tcm_tile,bench_workload_start_ns,855.7
+tcm_tile,cell_area_um2,2828.51
+tcm_tile,core_area_um2,9888.74
+tcm_tile,die_area_um2,10338.2
+tcm_tile,excepted_endpoints,0
+tcm_tile,exceptions,2
+tcm_tile,hold_slack_ns,0.003914
+tcm_tile,period_ns,1.111
+tcm_tile,power_mw,28.6752
+tcm_tile,setup_slack_ns,0.132357
+tcm_tile,synth_cells,15626
+tcm_tile,timed_endpoints,17340
+tcm_tile,wire_length_um,137016
