@@ -50,3 +50,18 @@ A whole run at commit ba43f15, on the same database, ended in SIGNOFF OPEN with 
 the only open item: coverage 100% of lines and branches, mutants 29 of 30 and 20 of 20, gatesim 22 of 22. Hold at
 the fast corner is +3.9 ps on two scan hops, less than the 4 to 6 ps that flat timing at the top may lose, so flat
 timing must confirm it.
+
+6 Recorded run
+==============
+
+A whole run with ``--record`` at commit b55aa15 wrote the 39 main figures to runs/signoff.csv (commit 1adced4). It
+failed only the record check, because the pending row ``tcm_tile:record`` no longer had anything failing under it,
+and the row was removed. The next whole run, at commit 1adced4 on the same database, ended as follows.
+
+.. code-block:: text
+
+   PASS  record       41 of 41 items passed, 0 s
+   SIGNOFF PASS tcm_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The tile is signed off on this database: setup +0.132 ns and hold +0.004 ns (slowest and fastest corners), 28.7 mW,
+IR drop 0.323%, 15,626 cells synthesized. Hold at +3.9 ps is still to be confirmed by flat timing at the top.
