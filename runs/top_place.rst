@@ -2,64 +2,65 @@
 Run record: top placement
 =========================
 
-1 Run
-=====
+1 First placements
+==================
 
-The top ``tcm_top`` was synthesized with the eight tiles as black boxes against views of the tile's latest
-database, then floorplanned, given its M8/M9 mesh, scan-stitched and placed with the flow of commits 4f87304 and
-9dc7c1f. The report of 19:04 is the last placement of this session, on the RTL before 2d26cfc. Slack is at the slow corner with ideal clocks
-and placement parasitics.
+The top ``tcm_top`` was first placed with the spine open to every cell, with the flow of commits 4f87304 and 9dc7c1f
+and the tile's routed views. That placement read WNS -0.0996 ns and TNS -0.370 ns at the slow corner, against the
+target of -0.055 ns. Its failing endpoints were the AXI readies (-100, -88 and -75 ps) and the ``scan_out`` ports of
+tiles 7 and 5 (up to -42.5 ps). A trial global route stopped after 10 overflow iterations with 2,899 overflowed
+GCells, 2,636 of them in the spine within 15 um of the keep-out, while M7 over the tiles was 8% used.
 
-2 Floorplan
-===========
+A query of that database by unit gave the cause of the overflow. The placer had drawn all of ``u_return`` (5,849
+flip-flops, the landing FIFOs) and most of ``u_sorter`` up the spine, between y = 140 and 627 um, towards the tile
+pins that their stations serve. The south band held only the APB registers and part of the gather front, at 14% of
+its rows, and the landing FIFOs' own wiring crossed the keep-out's sides.
 
-The floorplan stage derived the die from the measured tile and the top's scan netlist area (7,907 um2 of cells).
-Its own report line reads as follows.
+2 Causes and fixes
+==================
 
-.. code-block:: text
+The three misses had separate causes, and all the fixes went into one new run.
 
-   [INFO FLW-0403] Die 207.090 x 633.960 um, south band 61.56 um, north band 10.80 um, spine 48.01 um, channels 10.80 um.
+- **AXI readies.** Yosys merged the north-band reset synchronizer of 2d26cfc into the identical core one. Commit
+  b55aa15 gives the AXI slave's synchronizer a third stage, which cannot be merged and is placed beside the AXI
+  pins. The AXI readies now rise one cycle later than the other readies (doc/interface.rst, section 5).
+- **Scan outputs.** A northern tile's chain ran straight to its ``scan_out`` pin on the south edge, 450 um away,
+  under the functional mode's 40% budget on scan ports. flow/tcm_top/scan_stitch.tcl now puts a top flip-flop at
+  each end of every tile chain, next to its scan pins, so the long wires run between flip-flops.
+- **Spine congestion.** flow/tcm_top/stations.tcl holds each station flip-flop next to the tile pins that it
+  drives or is driven by during global placement, and fences every other cell into the band of its unit, or into
+  the spine if it is a station's own logic. Cells take the label of the nearest flip-flop through the netlist.
+  After global placement the fences go, and repair and legal placement run on the whole die.
 
-The die is about three times as tall as it is wide. The south band is 61.56 um, not the first cut's 36 um, because
-the top synthesizes to 47,387 cells with 12,417 flip-flops, against the plan's re-estimate of 24,000 cells. Most of
-the top's logic is placed in the south band and the spine, and the spine carries cells up to the northern tiles.
+The bands had been sized for their logic at 55% of their area, but rows take only part of that area, and the
+stations were counted against the bands. The floorplan now counts the stations apart and sizes the bands at 50%
+of their area (the logic then fills about 55% of their rows), and the north band is sized for the 60% of its area
+that the north pins and taps leave to cells. The die grew from 207.09 x 633.96 um to 207.09 x 649.35 um.
 
-3 Figures
-=========
+3 Attempts that failed
+======================
 
-The placed figures are listed below.
+Five placements on the way did not finish. Each was stopped by hand once its log showed that it would not
+converge.
 
-============================  ==================
-Figure                        Value
-============================  ==================
-Setup WNS, slow corner        -0.133 ns
-Setup TNS, slow corner        -0.433 ns
-Hold WNS, before hold repair  -0.018 ns
-Design area                   92,330 um2 (71%)
-Widest channel between tiles  9.18 um
-SLVT share                    7.1%
-============================  ==================
+======  =================================================  ==========================================================
+Run     Set-up                                             Outcome
+======  =================================================  ==========================================================
+s2b     timing driven, hard blockage over the spine        no progress line in 45 minutes; a stack trace showed the
+                                                           placer inside its virtual ``repair_design`` of the long
+                                                           spine nets
+s2d     wire-length driven, hard blockage over the spine   overflow held at 0.34 from iteration 300 to 2,930, with the
+                                                           density penalty at 1e22; the initial placement had put the
+                                                           cells inside the blocked spine, where the density field
+                                                           is flat
+s2e     fences for the bands only, stations stacked on     bands converged; the spine's own cells held at overflow
+        their pins, north band 10.8 um                     0.375 (penalty 1e33); the north band was 71% full
+s2f     as s2e, stations spread, north band 15.39 um       the spine's cells, free to cross into the bands, held at
+                                                           overflow 0.44
+s2g     every cell fenced                                  placement converged (regions at iterations 313 to 434);
+                                                           the scan stitch then stopped, because a tile's
+                                                           ``scan_out`` net runs to its port with no buffer
+======  =================================================  ==========================================================
 
-Five endpoints fail setup. Three are ``axi_awready``, ``axi_wready`` and ``axi_arready`` (-133, -126 and -117 ps),
-whose paths start at the core reset synchronizer in the south band, because every ready is gated by its domain's
-reset synchronizer and the AXI pins are on the north edge, about 600 um away. Commit 2d26cfc gives the AXI slave a
-reset synchronizer of its own in the north band. The other two are ``scan_out[31]`` and ``scan_out[29]`` (-36 and
--13 ps), the chains of the northernmost tile, which run to the south edge under the functional mode's 40% budget
-on scan ports. Neither fix has been placed again.
-
-4 Not run
-=========
-
-No clock tree, global route or detailed route of the top was run. The keep-out, pin sides and tile orientations are
-held by ``scripts/check_top_floorplan.py``. The picture ``tcm_top_place.png`` is of the placement of 18:09, which had the same floorplan.
-
-5 Later run
-===========
-
-A later placement with the tile's routed views and the floorplan of the commit that adds this section read WNS
--0.0996 ns and TNS -0.370 ns, with hold -0.018 ns before hold repair. The AXI readies still fail (-100, -88 and
--75 ps), because Yosys merges the north-band reset synchronizer of 2d26cfc into the identical core one, so that fix
-has no effect until the two are kept apart through synthesis. The tile-7 and tile-5 ``scan_out`` ports miss by up to
-42.5 ps. Global route stopped after 10 overflow iterations with 2,899 overflowed GCells, 2,636 of them in the spine
-within 15 um of the keep-out, while M7 over the tiles is 8% used. The placer put most of ``u_return`` in the spine,
-so the south band is 14% used. These are the next work on the top.
+The last failure was mended in scan_stitch.tcl, which now adds a buffer at each tile chain's ``scan_out`` port. The
+tie cells were left out of the fences in s2g, because their master type is not ``CORE``, and they are fenced now.

@@ -19,7 +19,7 @@ SIGNAL_LAYERS     = ("M2", os.environ.get("TOP_MAX_LAYER", "M7"))
 SUPPLY_LAYERS     = ["M8", "M9"]
 APB_CORNER_UM     = 40.0
 TOLERANCE_UM      = 0.5
-CHAINS            = {32 + chain: "clk" for chain in range(7)}
+CHAINS            = {chain: "clk" for chain in range(39)}
 CHAINS[39]        = "apb_pclk"
 
 SOUTH_PORTS = re.compile(r"^(vc_|scan_|clk$|rst_n$|test_mode$)")
@@ -329,6 +329,9 @@ def follow(net, port):
         for iterm in sinks:
             if iterm.getMTerm().getName() == "SI":
                 return "flop", iterm.getInst()
+            if iterm.getInst().getMaster().getName() == "tcm_tile" and \
+                    iterm.getMTerm().getName().startswith("scan_in"):
+                return "tile", iterm
         for iterm in sinks:
             inst = iterm.getInst()
             if re.match(r"^(BUF|HB)", inst.getMaster().getName()):
@@ -342,21 +345,37 @@ for chain, domain in CHAINS.items():
     bterm = block.findBTerm(f"scan_in[{chain}]")
     net = bterm.getNet() if bterm else None
     flops = []
+    tiles = []
     reached = False
     while net is not None and len(flops) <= len(cells):
-        kind, flop = follow(net, f"scan_out[{chain}]")
+        kind, stop = follow(net, f"scan_out[{chain}]")
         if kind == "port":
             reached = True
             break
         if kind is None:
             break
-        flops.append(flop)
-        net = flop.findITerm("QN").getNet()
+        if kind == "tile":
+            # Chains 0 to 31 pass through tile chain/4, chain chain%4.
+            tile = stop.getInst()
+            index = stop.getMTerm().getName()[len("scan_in["):-1]
+            tiles.append((tile.getName(), len(flops)))
+            if chain >= 32 or tile.getName() != f"u_tile_{chain // 4}" or index != str(chain % 4):
+                failures.append(f"chain {chain} enters {tile.getName()} scan_in[{index}]")
+                break
+            net = tile.findITerm(f"scan_out[{index}]").getNet()
+            continue
+        flops.append(stop)
+        net = stop.findITerm("QN").getNet()
     if not reached:
         failures.append(f"chain {chain}: no path from scan_in[{chain}] to scan_out[{chain}] "
                         f"({len(flops)} flops followed)")
         continue
-    if not flops:
+    if chain < 32:
+        # A top flop at each end, next to the south-edge scan pins.
+        if len(tiles) != 1 or tiles[0][1] == 0 or tiles[0][1] == len(flops):
+            failures.append(f"chain {chain}: tile passes {tiles} with {len(flops)} top flops, "
+                            "expected one tile with top flops before and after it")
+    elif not flops:
         failures.append(f"chain {chain} holds no flop")
     for flop in flops:
         port = clock_port(flop.findITerm("CLK"))
@@ -365,7 +384,8 @@ for chain, domain in CHAINS.items():
         if re.search(r"_sync\.first\b", flop.getName()):
             failures.append(f"chain {chain}: {flop.getName()} is a synchronizer's first stage")
         chained.add(flop.getId())
-    print(f"     chain {chain}: {len(flops)} flops on {domain}")
+    through = f", through {tiles[0][0]} after {tiles[0][1]}" if tiles else ""
+    print(f"     chain {chain}: {len(flops)} top flops on {domain}{through}")
 for inst in cells:
     if inst.getMaster().getName().startswith("SDFH") and inst.getId() not in chained:
         failures.append(f"{inst.getName()} is on no chain")
@@ -374,7 +394,7 @@ for inst in cells:
         se = inst.findITerm("SE").getNet()
         if se is None:
             failures.append(f"{inst.getName()} has no scan enable")
-check("scan chains 32 to 39 (one clock domain each, every scan flop on a chain)", failures)
+check("scan chains 0 to 39 (one clock domain each, tile chains between top flops, every scan flop on a chain)", failures)
 
 # ============================================================================
 # Verdict

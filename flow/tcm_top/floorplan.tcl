@@ -51,12 +51,14 @@ set lane_width  [expr {[$lane_master getWidth]  / 1000.0}]
 set lane_height [expr {[$lane_master getHeight] / 1000.0}]
 
 # Standard cell area by region, counted with every flop at its scan twin's
-# size. Flip-flops carry their RTL names, so a region's share of the
-# flip-flop area is taken as its share of all logic. Stations stand in the
-# spine and the AXI slave in the north band, the rest in the south band.
+# size and with the input buffers that placement adds. Stations stand in
+# the spine and hold only their flip-flops. The rest of the logic is split
+# between the bands by the flip-flop area of the AXI slave (north band) and
+# of the other units (south band).
 set db [ord::get_db]
-set cell_area 0.0
-set flop_area [dict create south 0.0 spine 0.0 north 0.0]
+set cell_area    0.0
+set station_area 0.0
+set flop_area    [dict create south 0.0 north 0.0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -71,7 +73,7 @@ foreach inst [$block getInsts] {
   if {[$master isSequential]} {
     set name [$inst getName]
     if {[string match *station* $name]} {
-      dict set flop_area spine [expr {[dict get $flop_area spine] + $area}]
+      set station_area [expr {$station_area + $area}]
     } elseif {[string match u_axi* $name]} {
       dict set flop_area north [expr {[dict get $flop_area north] + $area}]
     } else {
@@ -79,23 +81,34 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set port_buffer [$db findMaster BUFx2_ASAP7_75t_L]
+set inputs 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT"} {
+    incr inputs
+  }
+}
+set band_cells [expr {$cell_area - $station_area + \
+                      $inputs * [$port_buffer getWidth] * [$port_buffer getHeight] / 1e6}]
 set all_flops [tcl::mathop::+ {*}[dict values $flop_area]]
-foreach region {south spine north} {
+foreach region {south north} {
   dict set share $region [expr {[dict get $flop_area $region] / $all_flops}]
 }
-utl::info FLW 402 [format "Cells %.0f um2 as scan netlist, flip-flop share south %.2f, spine %.2f, north %.2f." \
-  $cell_area [dict get $share south] [dict get $share spine] [dict get $share north]]
+utl::info FLW 402 [format "Cells %.0f um2 as scan netlist, %.0f um2 of stations, %.0f um2 for the bands, north share %.2f." \
+  $cell_area $station_area $band_cells [dict get $share north]]
 
 # ============================================================================
 # Outline
 # ============================================================================
 
 # Across: west tiles, spine, east tiles. Up: south band, four tile rows with
-# channels between them, north band. The bands hold their logic at 55%, the
-# lane buffers with the halo that the taps leave around them.
+# channels between them, north band. The bands are sized for their logic at
+# 50% and the lane buffers with the halo that the taps leave around them.
+# Taps, the core margin and the cut rows take about a tenth of that, so the
+# logic fills about 55% of the rows that remain.
 set spine_width   48.0
 set channel       10.0
-set band_util     0.55
+set band_util     0.50
 set halo          2.0
 set north_minimum 10.8
 
@@ -108,11 +121,14 @@ set spine_x0     [expr {$west_x + $tile_width}]
 set spine_x1     $east_x
 
 set lane_area    [expr {8 * ($lane_width + 2 * $halo) * ($lane_height + 2 * $halo)}]
-set south_area   [expr {[dict get $share south] * $cell_area / $band_util + $lane_area}]
-set north_area   [expr {[dict get $share north] * $cell_area / $band_util}]
+set south_area   [expr {[dict get $share south] * $band_cells / $band_util + $lane_area}]
+set north_area   [expr {[dict get $share north] * $band_cells / $band_util}]
 set lane_offset  [snap_up 6.0 $row_height]
 set south_band   [expr {max($south_area / $core_width, $lane_offset + $lane_height + 4 * $halo)}]
-set north_band   [expr {max($north_minimum, $north_area / $core_width)}]
+# The north pins' access and the taps leave about 60% of the north band's
+# area to cells (placement of the 10.8 um band read 1,304 of 2,214 um2), so
+# that band is sized for it.
+set north_band   [expr {max($north_minimum, $north_area / $core_width / 0.6)}]
 
 set row_pitch    [expr {round(($tile_height + $channel) / $tile_grid) * $tile_grid}]
 set row0_y       [snap_up [expr {$core_y + $south_band}] $tile_grid]

@@ -36,11 +36,46 @@ set_dont_touch [get_nets [$scan_enable_net getName]]
 # setting and not part of the constraints.
 set_max_fanout 24 [current_design]
 
-# The bands and the spine hold the top's cells at about a quarter of their
-# area overall, so the target density keeps each unit together next to its
-# pins and tiles.
-set density 0.60
-global_placement -timing_driven -density $density
+# Stations are held next to their tiles and the units are fenced into the
+# bands (flow/tcm_top/stations.tcl).
+source $::env(TOP_FLOW)/stations.tcl
+hold_stations $block
+
+# The placer inflates cells by their pin density by about 9%, and at a
+# target only 5 points above the bands' fill (0.62) its overflow stayed at
+# 0.34 for 3,000 iterations. The target is set 20 points above the share of
+# the band rows that the cells fill, and not under 0.70.
+lassign [spine_geometry $block] west_x1 east_x0 rows_y0 rows_y1
+set free_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $rows_y0 && [$box yMax] <= $rows_y1} {
+    continue
+  }
+  set free_area [expr {$free_area + double([$box dx]) * [$box dy]}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box    [$inst getBBox]
+  if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} {
+    if {[$master getName] eq "fakeregfile_32x46"} {
+      set free_area [expr {$free_area - double([$box getDX]) * [$box getDY]}]
+    }
+    continue
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set density [expr {max(0.70, $cell_area / $free_area + 0.20)}]
+utl::info FLW 523 [format "Bands: %.0f um2 of movable cells in %.0f um2 of rows, density %.2f." \
+  [expr {$cell_area / 1e6}] [expr {$free_area / 1e6}] $density]
+
+# Timing-driven placement spent over 40 minutes in its virtual repair of
+# the long spine nets and had not converged. With the stations held and the
+# bands fenced, placement is driven by wire length, and timing is repaired
+# once the fences are gone.
+global_placement -density $density
+release_stations $block
 
 # ============================================================================
 # Chains

@@ -146,6 +146,97 @@ proc stitch {block buffer_master chain flops} {
   }
 }
 
+# ============================================================================
+# Tile chain ends
+# ============================================================================
+
+# Each tile chain runs from its scan_in port to its scan_out port, both on
+# the south edge, and a northern tile is 450 um away. Under the functional
+# mode's 40% budget on the scan ports, the direct wire from a northern
+# tile's scan_out misses. So each tile chain gets one top flop next to its
+# scan_in pin at its head and one next to its scan_out pin at its tail, and
+# the long wires run between flops.
+set south_top ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "tcm_tile"} {
+    set y [[$inst getBBox] yMin]
+    if {$south_top eq "" || $y < $south_top} {
+      set south_top $y
+    }
+  }
+}
+set pool {}
+foreach entry [dict get $domains clk] {
+  if {[lindex $entry 1] < $south_top} {
+    lappend pool $entry
+  }
+}
+
+proc take_nearest {pool_name x y} {
+  upvar 1 $pool_name pool
+  set best  -1
+  set reach ""
+  set index 0
+  foreach entry $pool {
+    set distance [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}]
+    if {$reach eq "" || $distance < $reach} {
+      set reach $distance
+      set best  $index
+    }
+    incr index
+  }
+  set inst [lindex $pool $best 2]
+  set pool [lreplace $pool $best $best]
+  return $inst
+}
+
+set chain_ends {}
+foreach tile [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq "tcm_tile" ? [$inst getName] : [continue]}}]] {
+  regexp {u_tile_(\d+)} $tile -> index
+  set inst [$block findInst $tile]
+  for {set c 0} {$c < 4} {incr c} {
+    set chain [expr {4 * $index + $c}]
+    set in_pin  [$inst findITerm "scan_in\[$c\]"]
+    set out_pin [$inst findITerm "scan_out\[$c\]"]
+    set in_port  [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+    set out_port [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+
+    # scan_in port (through its buffer) -> head flop -> tile chain
+    set head    [take_nearest pool [$in_port xMin] [$in_port yMin]]
+    set in_net  [$in_pin getNet]
+    $in_pin disconnect
+    [$head findITerm SI] connect $in_net
+    $in_pin connect [output_net $block [$head findITerm QN]]
+
+    # tile chain -> tail flop -> buffer at the scan_out port
+    set tail    [take_nearest pool [$out_port xMin] [$out_port yMin]]
+    set out_net [$out_pin getNet]
+    if {[llength [$out_net getITerms]] != 1 || [llength [$out_net getBTerms]] != 1} {
+      utl::error FLW 515 "$tile scan_out\[$c\] does not drive its port alone."
+    }
+    set chain_net [odb::dbNet_create $block "scan_chain_${chain}_tile_out"]
+    $out_pin disconnect
+    $out_pin connect $chain_net
+    [$tail findITerm SI] connect $chain_net
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect [output_net $block [$tail findITerm QN]]
+    [$buffer findITerm Y] connect $out_net
+    $buffer setLocation [$out_port xMin] [[$block getCoreArea] yMin]
+    $buffer setPlacementStatus PLACED
+    lappend chain_ends [$head getName] [$tail getName]
+  }
+}
+utl::info FLW 516 "Tile chains: [expr {[llength $chain_ends] / 2}] given a top flop at each end."
+
+# The top's own chains take the other flops.
+set ends [dict create]
+foreach name $chain_ends {
+  dict set ends $name 1
+}
+dict set domains clk [lmap entry [dict get $domains clk] {
+  expr {[dict exists $ends [[lindex $entry 2] getName]] ? [continue] : $entry}}]
+
 set chain 32
 foreach members [columns [dict get $domains clk] 7] {
   stitch $block $buffer_master $chain $members

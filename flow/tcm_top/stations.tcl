@@ -1,0 +1,301 @@
+# ----------------------------------------------------------------------------
+# stations.tcl : stations at their tiles, the other units in the bands
+# ----------------------------------------------------------------------------
+# The plan puts stations and buffers in the spine and every other unit in
+# the bands (doc/plan.rst, sections 2.3 and 7). Left to itself, the global
+# placer draws the landing FIFOs and the sorter up the spine towards the
+# tile pins, and their own wiring then crowds the spine beside the keep-out.
+# So before global placement each station flip-flop is set next to the tile
+# pins that it drives or is driven by, and held there, and every movable
+# cell is fenced into the south band, the north band or the spine by the
+# unit it serves. A hard blockage over the spine did not serve: the initial
+# placement put a third of the cells inside it, where they stayed. After
+# global placement the fences go and the stations are released, so that
+# repair puts its buffers where the wires run and legal placement moves the
+# stations onto free sites.
+#
+# hold_stations   : place and hold the station flops, fence every cell
+# release_stations: remove the fences, let the stations move again
+
+# ============================================================================
+# Geometry from the floorplan
+# ============================================================================
+
+proc spine_geometry {block} {
+  set west_x1  ""
+  set east_x0  ""
+  set rows_y0  ""
+  set rows_y1  ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tcm_tile"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+      if {$west_x1 eq "" || [$box xMax] > $west_x1} { set west_x1 [$box xMax] }
+    } else {
+      if {$east_x0 eq "" || [$box xMin] < $east_x0} { set east_x0 [$box xMin] }
+    }
+    if {$rows_y0 eq "" || [$box yMin] < $rows_y0} { set rows_y0 [$box yMin] }
+    if {$rows_y1 eq "" || [$box yMax] > $rows_y1} { set rows_y1 [$box yMax] }
+  }
+  return [list $west_x1 $east_x0 $rows_y0 $rows_y1]
+}
+
+# ============================================================================
+# Tile pins next to a flop
+# ============================================================================
+
+# Tile pins reached from a net through at most three small gates, forwards
+# (towards loads) or backwards (towards the driver). Buffers, inverters and
+# the AND of a synchronous reset stand between a station and its tile.
+proc small_gate {inst} {
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock]} {
+    return 0
+  }
+  set inputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+      incr inputs
+    }
+  }
+  return [expr {$inputs <= 2}]
+}
+
+proc tile_pins {net direction depth} {
+  set found {}
+  if {$net eq "NULL" || $depth < 0} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master getName] eq "tcm_tile"} {
+      if {($direction eq "forward" && [$iterm isInputSignal]) ||
+          ($direction eq "backward" && [$iterm isOutputSignal])} {
+        lappend found $iterm
+      }
+      continue
+    }
+    if {![small_gate $inst]} {
+      continue
+    }
+    if {$direction eq "forward" && [$iterm isInputSignal]} {
+      foreach next [$inst getITerms] {
+        if {[$next isOutputSignal]} {
+          lappend found {*}[tile_pins [$next getNet] $direction [expr {$depth - 1}]]
+        }
+      }
+    } elseif {$direction eq "backward" && [$iterm isOutputSignal]} {
+      foreach next [$inst getITerms] {
+        if {[$next isInputSignal] && [$next getSigType] eq "SIGNAL"} {
+          lappend found {*}[tile_pins [$next getNet] $direction [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# ============================================================================
+# Hold and release
+# ============================================================================
+
+proc hold_stations {block} {
+  global held_stations
+  lassign [spine_geometry $block] west_x1 east_x0 rows_y0 rows_y1
+  set margin [ord::microns_to_dbu 1.0]
+
+  # Sites that the floorplan left free in the spine: the keep-out and its
+  # 9 um sides have no rows, so a station is moved out of that span.
+  set keepout ""
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] >= $west_x1 && [$box xMax] <= $east_x0} {
+      set keepout $box
+    }
+  }
+  set halo [ord::microns_to_dbu 2.0]
+
+  set row_height [[lindex [$block getRows] 0] getBBox]
+  set row_height [$row_height dy]
+  set taken [dict create]
+  set held_stations {}
+  set loose 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || ![string match *station* [$inst getName]]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        lappend pins {*}[tile_pins [$iterm getNet] forward 3]
+      } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend pins {*}[tile_pins [$iterm getNet] backward 3]
+      }
+    }
+    # A station between the bands, with no tile on either side, halves
+    # the distance: it stands on the spine's centre line half way up.
+    if {[llength $pins] == 0} {
+      set x [expr {($west_x1 + $east_x0) / 2 + ($loose % 8 - 4) * 2 * [$master getWidth]}]
+      set y [expr {($rows_y0 + $rows_y1) / 2 + ($loose / 8) * $row_height}]
+      $inst setLocation [expr {int($x)}] [expr {int($y)}]
+      $inst setPlacementStatus FIRM
+      lappend held_stations $inst
+      incr loose
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set west 0
+    set east 0
+    foreach iterm $pins {
+      set box [$iterm getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+      if {[[$iterm getInst] getOrient] eq "R0"} { incr west } else { incr east }
+    }
+    set y [expr {$sum_y / [llength $pins]}]
+    # Next to the tile when all its pins are on one side, on the spine's
+    # centre line when it serves both sides.
+    if {$east == 0} {
+      set x [expr {$west_x1 + $margin}]
+    } elseif {$west == 0} {
+      set x [expr {$east_x0 - $margin - [$master getWidth]}]
+    } else {
+      set x [expr {$sum_x / [llength $pins]}]
+    }
+    if {$keepout ne "" && $y > [$keepout yMin] - $halo && $y < [$keepout yMax] + $halo} {
+      set y [expr {[$keepout yMax] + $halo}]
+    }
+    set y [expr {max($rows_y0, min($y, $rows_y1 - [$master getHeight]))}]
+
+    # Flops that land on one row at one side are set side by side, away
+    # from the tile, so that no two are held on the same spot.
+    set row  [expr {int($y / $row_height)}]
+    set side [expr {$east == 0 ? "west" : ($west == 0 ? "east" : "centre")}]
+    set key  "$side,$row"
+    set step [expr {[dict exists $taken $key] ? [dict get $taken $key] : 0}]
+    dict set taken $key [expr {$step + [$master getWidth]}]
+    switch $side {
+      west    { set x [expr {$x + $step}] }
+      east    { set x [expr {$x - $step}] }
+      default { set x [expr {$x + ($step % 2 ? 1 : -1) * $step / 2}] }
+    }
+    set y [expr {$row * $row_height}]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus FIRM
+    lappend held_stations $inst
+  }
+  utl::info FLW 521 "Stations: [llength $held_stations] flops held, [expr {[llength $held_stations] - $loose}] next to their tile pins, $loose half way up the spine."
+
+  fence_bands $block $rows_y0 $rows_y1
+}
+
+# ============================================================================
+# Band fences
+# ============================================================================
+
+# Flip-flops carry their unit's name: the AXI slave and its synchronizer
+# belong to the north band, stations to the spine, every other unit to the
+# south band. Other cells take the label of the nearest flip-flop through
+# the netlist, with nets of more than 40 pins left out so that the clock,
+# reset and scan enable carry no label.
+proc fence_bands {block rows_y0 rows_y1} {
+  global band_groups
+  set label    [dict create]
+  set frontier {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    if {![$master isSequential] && ![string match ICG* [$master getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[string match *station* $name]} {
+      set tag spine
+    } elseif {[string match u_axi_slave* $name] || [string match u_north_reset_sync* $name]} {
+      set tag north
+    } else {
+      set tag south
+    }
+    dict set label [$inst getId] $tag
+    lappend frontier $inst
+  }
+  while {[llength $frontier]} {
+    set next {}
+    foreach inst $frontier {
+      set tag [dict get $label [$inst getId]]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {[dict exists $label [$neighbour getId]]} {
+            continue
+          }
+          set master [$neighbour getMaster]
+          if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
+            continue
+          }
+          dict set label [$neighbour getId] $tag
+          lappend next $neighbour
+        }
+      }
+    }
+    set frontier $next
+  }
+
+  # Every movable cell is fenced. Cells left to the rest of the die were
+  # drawn into the fenced bands by their wires and stayed there, so the
+  # cells of the stations get a fence of their own over the spine.
+  lassign [spine_geometry $block] west_x1 east_x0
+  set core [$block getCoreArea]
+  set boxes [dict create \
+    south [list [$core xMin] [$core yMin] [$core xMax] $rows_y0] \
+    north [list [$core xMin] $rows_y1 [$core xMax] [$core yMax]] \
+    spine [list $west_x1 $rows_y0 $east_x0 $rows_y1]]
+  set band_groups {}
+  set counts [dict create south 0 north 0 spine 0 none 0]
+  foreach band {south north spine} {
+    set region [odb::dbRegion_create $block ${band}_band]
+    odb::dbBox_create $region {*}[dict get $boxes $band]
+    $region setRegionType EXCLUSIVE
+    dict set groups $band [odb::dbGroup_create $region ${band}_band]
+    lappend band_groups [list $region [dict get $groups $band]]
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] in {FIRM FIXED} ||
+        [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
+      continue
+    }
+    set tag [expr {[dict exists $label [$inst getId]] ? [dict get $label [$inst getId]] : "none"}]
+    dict incr counts $tag
+    [dict get $groups [expr {$tag eq "none" ? "south" : $tag}]] addInst $inst
+  }
+  utl::info FLW 524 "Fences: [dict get $counts south] cells south, [dict get $counts north] north,\
+    [dict get $counts spine] in the spine, [dict get $counts none] unlabelled (south)."
+}
+
+proc release_stations {block} {
+  global band_groups held_stations
+  foreach entry $band_groups {
+    lassign $entry region group
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+  foreach inst $held_stations {
+    $inst setPlacementStatus PLACED
+  }
+  utl::info FLW 522 "Stations released, band fences removed."
+}
