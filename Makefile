@@ -15,7 +15,7 @@ SHELL      := /bin/bash
 .PHONY: help ci bench
 
 help:
-	@echo "targets: bench model tile-synth tile-floorplan tile-pdn tile-place top-synth top-place ci signoff"
+	@echo "targets: bench model tile-synth tile-floorplan tile-pdn tile-place top-synth top-place top-cts top-route top-final ci signoff"
 
 # ============================================================================
 # Landing checks

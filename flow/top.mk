@@ -69,7 +69,7 @@ endef
 # Stages
 # ============================================================================
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-place top-check
+.PHONY: top-views top-synth top-floorplan top-pdn top-place top-check top-cts top-route top-final
 
 # One session per corner, each from the tile's SDC without its driving cell.
 TOP_VIEW_RUN = TILE_DB=$(TOP_TILE_DB) TILE_SDC=$(ROOT)/flow/tcm_tile/tcm_tile.sdc \
@@ -110,10 +110,63 @@ top-pdn: top-floorplan
 
 top-place: top-pdn
 	$(call top_stage,place,$(TOP_STAMP)/pdn $(TOP_SETUP) $(TOP_FLOW)/place.tcl \
-	  $(TOP_FLOW)/scan_swap.tcl $(TOP_FLOW)/scan_stitch.tcl,\
+	  $(TOP_FLOW)/scan_swap.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/stations.tcl,\
 	  $(TOP_BUILD)/4_place.odb,\
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_place.log $(TOP_FLOW)/place.tcl >/dev/null)
 
 top-check: top-place
 	cd $(ROOT) && TOP_MAX_LAYER=$(TOP_MAX_LAYER) $(OPENROAD) -python -exit \
 	  $(ROOT)/scripts/check_top_floorplan.py $(TOP_BUILD)/4_place.odb
+
+top-cts: top-place
+	$(call top_stage,cts,$(TOP_STAMP)/place $(TOP_SETUP) $(TOP_FLOW)/cts.tcl,\
+	  $(TOP_BUILD)/5_cts.odb,\
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_cts.log $(TOP_FLOW)/cts.tcl >/dev/null)
+
+top-route: top-cts
+	$(call top_stage,route,$(TOP_STAMP)/cts $(TOP_SETUP) $(TOP_FLOW)/route.tcl,\
+	  $(TOP_BUILD)/6_route.odb,\
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_route.log $(TOP_FLOW)/route.tcl >/dev/null)
+
+# ============================================================================
+# Final database, stream and picture
+# ============================================================================
+
+PYTHON       ?= python3
+KLAYOUT      ?= klayout
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_VTS      := R L SL
+TOP_LEFS      = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,$(TOP_VTS),$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(TOP_PLATFORM)/lef/fakeregfile_32x46.lef \
+                $(TOP_TILE_VIEWS)/tcm_tile.lef
+TOP_GDS_LIBS  = $(foreach vt,$(TOP_VTS),$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+                $(TILE_OUT)/7_final.gds
+
+# The technology file's LEF paths count from the DEF's folder. The routed
+# tile's stream replaces its abstract, and the kit's register files and the
+# tile's fakerams have no layout, so their cells stay empty.
+TOP_STREAM = $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+               --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
+               --output $(TOP_BUILD)/objects/klayout.lyt \
+               --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD) && \
+             GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz \
+               -rd design_name=tcm_top -rd in_def=$(TOP_BUILD)/7_final.def \
+               -rd in_files='$(TOP_GDS_LIBS)' -rd seal_file= \
+               -rd out_file=$(TOP_BUILD)/7_final.gds \
+               -rd tech_file=$(TOP_BUILD)/objects/klayout.lyt -rd layer_map= \
+               -r $(FLOW_HOME)/util/def2stream.py >$(TOP_BUILD)/logs/7_stream.log 2>&1
+
+# The tile's picture script draws M2 to M5 and the cell outlines.
+TOP_PICTURE = $(KLAYOUT) -zz -rd source=$(TOP_BUILD)/7_final.def \
+                -rd target=$(TOP_BUILD)/tcm_top_route.png -rd width=400 -rd height=1200 \
+                -rd lefs='$(TOP_LEFS)' -r $(ROOT)/flow/tcm_tile/picture.py >$(TOP_BUILD)/logs/7_picture.log 2>&1
+
+top-final: top-route
+	@test -f $(TILE_OUT)/7_final.gds || { echo "top final: no routed tile stream in $(TILE_OUT)"; exit 1; }
+	$(call top_stage,final,$(TOP_STAMP)/route $(TOP_SETUP) $(TOP_FLOW)/final.tcl \
+	  $(ROOT)/flow/tcm_tile/picture.py $(TILE_OUT)/7_final.gds,\
+	  $(TOP_BUILD)/7_final.gds,\
+	  rm -f $(TOP_BUILD)/7_final.gds && mkdir -p $(TOP_BUILD)/objects && \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_final.log $(TOP_FLOW)/final.tcl >/dev/null && \
+	  $(TOP_STREAM) && $(TOP_PICTURE))

@@ -1,0 +1,78 @@
+# ----------------------------------------------------------------------------
+# final.tcl : top fill, final database, netlist and parasitics
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+set input_db 6_route.odb
+source $::env(TOP_FLOW)/setup.tcl
+set_propagated_clock [all_clocks]
+
+# Setup of scan_enable at the functional clock is not judged (cts.tcl).
+set_false_path -setup -from [get_ports scan_enable]
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+# Plain fill only: decap cells placed after routing can break spacing to
+# the wires.
+set fill_cells {}
+foreach flavour {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fill_cells
+check_placement -verbose
+
+global_connect
+
+# ============================================================================
+# Database, DEF and netlist
+# ============================================================================
+
+# Both are written before extraction, which drops the router's patches.
+write_db  $build/7_final.odb
+write_def $build/7_final.def
+
+# The netlist leaves out the cells that have no Liberty view (taps, fill).
+# The tiles and lane buffers are blocks and stay.
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] ne "BLOCK" && [llength [get_lib_cells -quiet */[$master getName]]] == 0} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $build/final.v
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+# The kit has one set of extraction rules, so both corners read the same
+# SPEF, each by its own read_spef. The platform gives M8 and M9 no
+# resistance, which matters only to an analysis of the supply mesh, and
+# extraction covers signal nets alone.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/7_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/7_final.spef
+}
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+set report $build/reports/7_final.rpt
+file mkdir [file dirname $report]
+report_clock_skew                                                      >  $report
+report_worst_slack -max -digits 1                                      >> $report
+report_tns -digits 1                                                   >> $report
+report_worst_slack -min -digits 1                                      >> $report
+report_tns -min -digits 1                                              >> $report
+report_checks -path_delay max -group_path_count 10 -corner slow \
+  -fields {slew cap input_pins fanout} -digits 1                        >> $report
+report_checks -path_delay min -group_path_count 5 -corner fast -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -corner slow -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators   >> $report
+report_design_area
