@@ -23,7 +23,7 @@ step() {
 }
 
 # function, both levels
-step top-function signoff run signoff/tcm_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top
+step top-function signoff run signoff/tcm_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
 step tile-function signoff run signoff/tcm_tile.toml --only lock,design,bench --out build/signoff/ci_tile
 
 # tile flow through global placement
