@@ -69,7 +69,7 @@ endef
 # Stages
 # ============================================================================
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-place top-check top-cts top-route top-final
+.PHONY: top-views top-synth top-floorplan top-pdn top-global top-place top-picture top-check top-cts top-route top-final
 
 # One session per corner, each from the tile's SDC without its driving cell.
 TOP_VIEW_RUN = TILE_DB=$(TOP_TILE_DB) TILE_SDC=$(ROOT)/flow/tcm_tile/tcm_tile.sdc \
@@ -108,11 +108,26 @@ top-pdn: top-floorplan
 	  $(TOP_BUILD)/3_pdn.odb,\
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_pdn.log $(TOP_FLOW)/pdn.tcl >/dev/null)
 
-top-place: top-pdn
-	$(call top_stage,place,$(TOP_STAMP)/pdn $(TOP_SETUP) $(TOP_FLOW)/place.tcl \
+top-global: top-pdn
+	$(call top_stage,global,$(TOP_STAMP)/pdn $(TOP_SETUP) $(TOP_FLOW)/global.tcl \
 	  $(TOP_FLOW)/scan_swap.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/stations.tcl,\
+	  $(TOP_BUILD)/4_1_global.odb,\
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_1_global.log $(TOP_FLOW)/global.tcl >/dev/null)
+
+top-place: top-global
+	$(call top_stage,place,$(TOP_STAMP)/global $(TOP_SETUP) $(TOP_FLOW)/place.tcl,\
 	  $(TOP_BUILD)/4_place.odb,\
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_place.log $(TOP_FLOW)/place.tcl >/dev/null)
+
+# A picture of any top database, for the run records:
+# make top-picture TOP_PICTURE_DB=4_place
+TOP_PICTURE_DB ?= 4_place
+top-picture:
+	cd $(ROOT) && echo "read_db $(TOP_BUILD)/$(TOP_PICTURE_DB).odb; write_def $(TOP_BUILD)/$(TOP_PICTURE_DB).def" | \
+	  $(OPENROAD) -no_init -no_splash -exit >/dev/null
+	$(KLAYOUT) -zz -rd source=$(TOP_BUILD)/$(TOP_PICTURE_DB).def -rd target=$(TOP_BUILD)/tcm_top_$(TOP_PICTURE_DB).png \
+	  -rd width=520 -rd height=1560 -rd platform=$(FLOW_HOME)/platforms/asap7 \
+	  -rd tile_lef=$(TOP_TILE_VIEWS)/tcm_tile.lef -r $(TOP_FLOW)/picture.py
 
 top-check: top-place
 	cd $(ROOT) && TOP_MAX_LAYER=$(TOP_MAX_LAYER) $(OPENROAD) -python -exit \

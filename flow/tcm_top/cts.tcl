@@ -307,7 +307,7 @@ report_worst_slack -max -digits 1                                      >> $repor
 report_tns -digits 1                                                   >> $report
 report_worst_slack -min -digits 1                                      >> $report
 report_checks -path_delay max -group_path_count 10 -corner slow \
-  -fields {slew cap input_pins fanout} -digits 1                        >> $report
+  -fields {slew cap fanout} -digits 1                        >> $report
 report_checks -path_delay min -group_path_count 3 -corner fast -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -violators               >> $report
 report_design_area

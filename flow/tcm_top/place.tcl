@@ -1,98 +1,86 @@
 # ----------------------------------------------------------------------------
-# place.tcl : scan, global placement, repair and legal placement
+# place.tcl : repair and legal placement after global placement
 # ----------------------------------------------------------------------------
-set input_db 3_pdn.odb
+set input_db 4_1_global.odb
 source $::env(TOP_FLOW)/setup.tcl
 
-# ============================================================================
-# Scan flops and port buffers
-# ============================================================================
-
-source $::env(TOP_FLOW)/scan_swap.tcl
-
-# Synthesis leaves one tie cell of each kind for the whole design, so every
-# constant input gets its own next to it.
-repair_tie_fanout [lindex [get_lib_pins */TIELOx1_ASAP7_75t_R/L] 0]
-repair_tie_fanout [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_R/H] 0]
-
-# Outputs already have the buffers that synthesis put on them.
-buffer_ports -inputs
-
-# The timing-driven placer's rebuffering stops on the scan enable net, whose
-# port buffer drives every scan flop (RSZ-2008, wire step options empty).
-# That net is left to repair_design after placement.
-set scan_enable_net ""
-foreach iterm [[[$block findBTerm scan_enable] getNet] getITerms] {
-  set scan_enable_net [[[$iterm getInst] findITerm Y] getNet]
-}
-set_dont_touch [get_nets [$scan_enable_net getName]]
-
-# ============================================================================
-# Global placement
-# ============================================================================
-
-# A fanout limit makes repair build trees on the wide nets (scan enable,
-# core reset, selects) instead of chains of load buffers. It is a flow
-# setting and not part of the constraints.
 set_max_fanout 24 [current_design]
-
-# Stations are held next to their tiles and the units are fenced into the
-# bands (flow/tcm_top/stations.tcl).
-source $::env(TOP_FLOW)/stations.tcl
-hold_stations $block
-
-# The placer inflates cells by their pin density by about 9%, and at a
-# target only 5 points above the bands' fill (0.62) its overflow stayed at
-# 0.34 for 3,000 iterations. The target is set 20 points above the share of
-# the band rows that the cells fill, and not under 0.70.
-lassign [spine_geometry $block] west_x1 east_x0 rows_y0 rows_y1
-set free_area 0.0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] >= $rows_y0 && [$box yMax] <= $rows_y1} {
-    continue
-  }
-  set free_area [expr {$free_area + double([$box dx]) * [$box dy]}]
-}
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set box    [$inst getBBox]
-  if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} {
-    if {[$master getName] eq "fakeregfile_32x46"} {
-      set free_area [expr {$free_area - double([$box getDX]) * [$box getDY]}]
-    }
-    continue
-  }
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
-}
-set density [expr {max(0.70, $cell_area / $free_area + 0.20)}]
-utl::info FLW 523 [format "Bands: %.0f um2 of movable cells in %.0f um2 of rows, density %.2f." \
-  [expr {$cell_area / 1e6}] [expr {$free_area / 1e6}] $density]
-
-# Timing-driven placement spent over 40 minutes in its virtual repair of
-# the long spine nets and had not converged. With the stations held and the
-# bands fenced, placement is driven by wire length, and timing is repaired
-# once the fences are gone.
-global_placement -density $density
-release_stations $block
-
-# ============================================================================
-# Chains
-# ============================================================================
-
-source $::env(TOP_FLOW)/scan_stitch.tcl
 
 # ============================================================================
 # Repair and legal placement
 # ============================================================================
 
-unset_dont_touch [get_nets [$scan_enable_net getName]]
-estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+# The scan enable reaches all 12,600 scan flops and clock gates, and
+# repair_design spent over 40 minutes re-estimating that one net after
+# every buffer it added. Its tree is built here instead, by splitting the
+# loads in halves along the longer side until each group has at most 24,
+# with a buffer at the middle of each group, level by level.
+proc split_loads {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap entry $loads {lindex $entry 1}]
+  set ys [lmap entry $loads {lindex $entry 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $loads]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_loads [lrange $sorted $half end] $limit]]
+}
 
+proc buffer_wide_net {block net limit master} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] - x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set count 0
+  set level 0
+  while {[llength $loads] > $limit} {
+    incr level
+    set next {}
+    foreach group [split_loads $loads $limit] {
+      set xs [lmap entry $group {lindex $entry 1}]
+      set ys [lmap entry $group {lindex $entry 2}]
+      set x  [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set y  [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      set buffer [odb::dbInst_create $block $master "[$net getName]_tree_$count"]
+      set branch [odb::dbNet_create $block "[$net getName]_branch_$count"]
+      foreach entry $group {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm Y] connect $branch
+      [$buffer findITerm A] connect $net
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      lappend next [list [$buffer findITerm A] $x $y]
+      incr count
+    }
+    set loads $next
+  }
+  utl::info FLW 541 "[$net getName]: $count buffers in $level levels."
+}
+
+set scan_enable_net ""
+foreach iterm [[[$block findBTerm scan_enable] getNet] getITerms] {
+  set scan_enable_net [[[$iterm getInst] findITerm Y] getNet]
+}
+unset_dont_touch [get_nets [$scan_enable_net getName]]
+buffer_wide_net $block $scan_enable_net 24 [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# With the padding, a few dense spots of the south band (the response
+# registers, the APB corner) had no free site within the default 500 sites
+# and 100 rows (47 cells, DPL-0036), so cells may move further.
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 
 # ============================================================================
 # Timing repair
@@ -100,7 +88,7 @@ detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
 

@@ -205,7 +205,10 @@ proc hold_stations {block} {
 # belong to the north band, stations to the spine, every other unit to the
 # south band. Other cells take the label of the nearest flip-flop through
 # the netlist, with nets of more than 40 pins left out so that the clock,
-# reset and scan enable carry no label.
+# reset and scan enable carry no label. A cell as near to the south band's
+# flops as to others goes south: with ties broken in any order, shared hash
+# logic went north and a gather path crossed the die twice (-1.3 ns). Only
+# a station's own gates, next to its flip-flops, go to the spine.
 proc fence_bands {block rows_y0 rows_y1} {
   global band_groups
   set label    [dict create]
@@ -229,10 +232,18 @@ proc fence_bands {block rows_y0 rows_y1} {
     dict set label [$inst getId] $tag
     lappend frontier $inst
   }
+  set rank  [dict create south 0 north 1 spine 2]
+  set level 0
   while {[llength $frontier]} {
     set next {}
+    set frontier [lsort -command [list apply {{rank label a b} {
+      expr {[dict get $rank [dict get $label [$a getId]]] - [dict get $rank [dict get $label [$b getId]]]}
+    }} $rank $label] $frontier]
     foreach inst $frontier {
       set tag [dict get $label [$inst getId]]
+      if {$tag eq "spine" && $level > 0} {
+        continue
+      }
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} {
@@ -253,6 +264,7 @@ proc fence_bands {block rows_y0 rows_y1} {
       }
     }
     set frontier $next
+    incr level
   }
 
   # Every movable cell is fenced. Cells left to the rest of the die were
