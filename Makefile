@@ -12,7 +12,7 @@ SHELL      := /bin/bash
 -include scripts/checks.mk
 -include scripts/targets.mk
 
-.PHONY: help ci bench
+.PHONY: help ci bench signoff
 
 help:
 	@echo "targets: bench model tile-synth tile-floorplan tile-pdn tile-place top-synth top-place top-cts top-route top-final ci signoff"
@@ -22,5 +22,10 @@ help:
 # ============================================================================
 ci:
 	scripts/ci.sh
+
+# Both levels to GDS from the committed files, then the sign-off command and
+# the project's own target scripts, with a pass and fail count.
+signoff:
+	scripts/signoff.sh
 
 bench: bench-run

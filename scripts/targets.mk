@@ -70,3 +70,17 @@ endif
 	done; \
 	echo "flat timing: $$failed of 4 runs failed"; \
 	[ $$failed -eq 0 ]
+
+# ============================================================================
+# Bus plan
+# ============================================================================
+
+TOP_ROUTE_DB ?= $(ROOT)/build/tcm_top/6_route.odb
+
+.PHONY: bus-plan
+
+bus-plan:
+	@test -f $(TOP_ROUTE_DB) || { echo "bus-plan: no routed top in $(TOP_ROUTE_DB)"; exit 1; }
+	@mkdir -p $(ROOT)/build/targets
+	cd $(ROOT) && $(OPENROAD) -python -no_splash -exit $(TARGETS_DIR)/bus_plan.py $(TOP_ROUTE_DB) \
+	  --table $(ROOT)/build/targets/bus_plan_table.rst

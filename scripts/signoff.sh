@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# signoff.sh : both levels to GDS, sign-off and own target scripts
+# ----------------------------------------------------------------------------
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+jobs=${SIGNOFF_JOBS:-8}
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        echo "=== FAIL $name ($((SECONDS - start)) s)"
+    fi
+}
+
+# layouts
+step tile-layout make tile-views
+step top-layout make top-final
+
+# sign-off of each level
+step tile-signoff signoff run signoff/tcm_tile.toml -j "$jobs"
+step top-signoff signoff run signoff/tcm_top.toml -j "$jobs"
+
+# own scripts for what sign-off does not measure
+step flat-timing make flat-timing
+step scan-tile make check-scan-tile
+step scan-top make check-scan-top
+step xprop-tile make check-xprop-tile
+step xprop-top make check-xprop-top
+step targets-tile make check-targets-tile
+step targets-top make check-targets-top
+step bus-plan make bus-plan
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
