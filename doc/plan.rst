@@ -323,10 +323,12 @@ be replaced by measured values.
 Source                 Tile cells      Tile (um)       Tile util       Top cells       Die (um)
 =====================  ==============  ==============  ==============  ==============  ==============
 First cut (estimate)   20,000          80 x 136        53%             24,000          208 x 624
-**Measured**           not measured    not measured    not measured    not measured    not measured
+**Measured**           15,626          78.46 x 131.76  54.0%           47,387          207.09 x 649.35
 =====================  ==============  ==============  ==============  ==============  ==============
 
-The measured row is filled from the tile placement run and the top placement run.
+The measured row gives the synthesized cell counts, the tile's floorplan and the top's floorplan of commit d59e173
+and later (runs/tile_route.rst, runs/top_place.rst). The top's south band is 72.36 um and its north band 15.39 um,
+because the top has about twice the estimated cells. The regions below are those of the first cut.
 
 7.2 Regions
 -----------

@@ -21,4 +21,7 @@ tile p11               3d4243a   placed                 +0.022    0.0       +0.0
 tile r3                3d4243a   routed                 +0.131    0.0       +0.010    0         0      5676 (57.4%)     tile_route.rst
 tile f1                3d4243a   final, extracted       +0.130    0.0       +0.004    0         0      5676 (57.40%)    tile_route.rst
 top placement          9dc7c1f   placed                 -0.133    -0.433    -0.018    n/r       n/r    92330 (71%)      top_place.rst
+top placement, later   0b70c11   placed, global route   -0.0996   -0.370    -0.018    2899      n/r    92330 (71%)      top_place.rst
+top s2k                before    placed                 -1.300    -140.0    -0.026    n/r       n/r    n/r              top_place.rst
+top s2l                5e4b2c3   placed, global route   -1.121    -12.78    -0.027    53273     n/r    94021 (71%)      top_place.rst
 =====================  ========  =====================  ========  ========  ========  ========  =====  ===============  ======================

@@ -60,7 +60,86 @@ s2f     as s2e, stations spread, north band 15.39 um       the spine's cells, fr
 s2g     every cell fenced                                  placement converged (regions at iterations 313 to 434);
                                                            the scan stitch then stopped, because a tile's
                                                            ``scan_out`` net runs to its port with no buffer
+s2h     as s2g, with the stitch mended                     placement converged again; ``repair_design`` after it ran
+                                                           for over 40 minutes on the wide nets and was stopped
+s2j     stage split, scan enable tree built by the flow    repair took 11 minutes (7,358 buffers in 2,650 nets);
+                                                           legal placement then failed on 47 cells in dense spots
+                                                           of the south band (DPL-0036)
+s2k     as s2j, legal placement allowed further moves      placed in 31 minutes, but WNS -1.300 ns and TNS -140.0 ns:
+                                                           cells of logic shared by the gather front and the AXI
+                                                           slave (hash) had been fenced north, so a gather path ran
+                                                           to the north band and back (2.33 ns)
 ======  =================================================  ==========================================================
 
-The last failure was mended in scan_stitch.tcl, which now adds a buffer at each tile chain's ``scan_out`` port. The
-tie cells were left out of the fences in s2g, because their master type is not ``CORE``, and they are fenced now.
+The stitch failure was mended in scan_stitch.tcl, which now adds a buffer at each tile chain's ``scan_out`` port.
+The tie cells were left out of the fences in s2g, because their master type is not ``CORE``, and they are fenced
+now. In the earlier flow, timing-driven placement had buffered the wide nets while it placed. With placement driven
+by wire length, every net was left to ``repair_design``, which spent its time re-estimating the wires of the scan enable's
+net, the only signal net with more than 300 pins (12,629). Gain-based buffering (``-buffer_gain 4.0``) stopped
+with EST-0104 (inconsistent parasitics state). The flow now builds the scan enable's tree itself, by halving its
+12,600 loads along the longer side until each group has at most 24, with a buffer in the middle of each group (920
+buffers in 3 levels), and the stage is split in two: global placement with the chains (4_1_global.odb) and repair
+with legal placement (4_place.odb), so that one can run again without the other. After s2j, legal placement may
+move a cell up to 2,000 sites and 400 rows. After s2k, a cell as near to the south band's flip-flops as to others
+is fenced south, and only a station's own gates (one cell from its flip-flops) are fenced into the spine: 39,070
+cells south, 5,353 north and 1,123 in the spine, against 36,271, 5,621 and 4,319 before.
+
+4 Run s2l
+=========
+
+The last placement of the session (s2l, flow of commit 5e4b2c3, RTL b55aa15) finished in 45 minutes (global placement
+317 s, repair and legal placement 2,404 s). Its own report reads as follows.
+
+.. code-block:: text
+
+   [INFO FLW-0403] Die 207.090 x 649.350 um, south band 72.36 um, north band 15.39 um, spine 48.01 um, channels 10.80 um.
+   [INFO FLW-0524] Fences: 39070 cells south, 5353 north, 1123 in the spine, 12 unlabelled (south).
+   [INFO FLW-0541] net748: 920 buffers in 3 levels.
+   worst slack max -1121.0
+   tns max -12780.9
+   worst slack min -26.5
+
+============================  =====================  =====================
+Figure                        Earlier placement      s2l
+============================  =====================  =====================
+Setup WNS, slow corner        -0.0996 ns             -1.121 ns
+Setup TNS, slow corner        -0.370 ns              -12.78 ns
+Hold WNS, before hold repair  -0.018 ns              -0.027 ns
+``axi_arready`` slack         -0.075 ns              +0.081 ns
+``axi_wready`` slack          -0.088 ns              +0.120 ns
+``scan_out[31]`` slack        -0.043 ns              +0.458 ns
+Design area                   92,330 um² (71%)       94,021 um² (71%)
+============================  =====================  =====================
+
+The two targeted fixes work: the AXI readies and the scan outputs now pass with margin. The placement as a whole
+does not. About 72 endpoints fail, most of them in the AXI slave and the DMA path (``axi_bid`` -1.12 ns,
+``b_queue_read_pointer`` -0.56 ns, ``u_dma_station`` up to -0.46 ns). The worst path starts at ``_76883_``, a
+flip-flop that synthesis left without its RTL name. The fence rule sends south every flip-flop whose name is
+neither a station's nor the AXI slave's, so this register of the B response path stood in the south band, and the
+path to ``axi_bid`` crosses the die three times:
+
+.. code-block:: text
+
+   _76883_/QN      SDFHx1_ASAP7_75t_SL   ( 51.2,  70.5)     61.3
+   _56714_/Y       NOR2x2_ASAP7_75t_SL   ( 46.7, 637.2)    529.0
+   _56715_/Y       AO21x1_ASAP7_75t_SL   ( 46.2,  62.9)    987.3
+   axi_bid[2]                                             1597.0
+
+The next step is to leave such flip-flops unlabelled, so that they take the label of their nearest neighbours as
+other cells do, and to place again. That run was not made in this session. The picture ``tcm_top_place.png`` is of
+this placement: the units in the bands, the stations legalized in strips along the tile edges, and the repair
+buffers of the long nets along the spine.
+
+A trial global route of s2l (M2 to M7, adjustment 0.25, 10 overflow iterations, 24 minutes on 4 threads) is worse
+than that of the earlier placement:
+
+.. code-block:: text
+
+   Total         10098308       3119630           30.89%            35 / 31 / 53273
+   [INFO GRT-0018] Total wirelength: 1993734 um
+
+By region, 33,159 of the overflow is in the south band, 16,546 in the spine within 15 um of the keep-out and 3,504
+over the tiles and channels. The south band now holds all of the units at a placement density of 0.70, and every bus
+passes the keep-out in the spine, where scripts/bus_plan.py counts 89.8% of the free tracks used (doc/bus_plan.rst).
+The fences moved the congestion rather than removing it. Before the next placement, the south band needs a lower
+density and the traffic beside the keep-out needs M7 over the row-1 tiles, which it uses to only half its tracks.
