@@ -5,22 +5,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-
-step() {
-    local name=$1
-    shift
-    echo "=== $name"
-    local start=$SECONDS
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== PASS $name ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        echo "=== FAIL $name ($((SECONDS - start)) s)"
-    fi
-}
+source scripts/step.sh
 
 # function, both levels
 step top-function signoff run signoff/tcm_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top

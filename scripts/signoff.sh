@@ -5,23 +5,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
+source scripts/step.sh
 jobs=${SIGNOFF_JOBS:-8}
-
-step() {
-    local name=$1
-    shift
-    echo "=== $name"
-    local start=$SECONDS
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== PASS $name ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        echo "=== FAIL $name ($((SECONDS - start)) s)"
-    fi
-}
 
 # layouts
 step tile-layout make tile-views
