@@ -156,15 +156,7 @@ proc stitch {block buffer_master chain flops} {
 # tile's scan_out misses. So each tile chain gets one top flop next to its
 # scan_in pin at its head and one next to its scan_out pin at its tail, and
 # the long wires run between flops.
-set south_top ""
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "tcm_tile"} {
-    set y [[$inst getBBox] yMin]
-    if {$south_top eq "" || $y < $south_top} {
-      set south_top $y
-    }
-  }
-}
+lassign [spine_geometry $block] - - south_top
 set pool {}
 foreach entry [dict get $domains clk] {
   if {[lindex $entry 1] < $south_top} {
