@@ -917,6 +917,7 @@ module tcm_top_tb;
     rst_n       = 1'b0;
     apb_presetn = 1'b0;
     repeat (4) @(posedge clk);
+    $asserton(0, dut);
     checks_on        = 1'b1;
     core_reset_edges = 4;
     repeat (12) @(posedge clk);
@@ -2351,6 +2352,10 @@ module tcm_top_tb;
   // Main
   // ==========================================================================
   initial begin
+    // The design's own assertions wait for the reset too. A tile registers
+    // its reset once, so in a netlist that starts in a random state its
+    // assertions would otherwise judge random counters at the first edge.
+    $assertoff(0, dut);
     init_bench();
 
     // Both resets fall before the first clock edge, so that the synchronizers'
