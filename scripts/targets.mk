@@ -84,3 +84,42 @@ bus-plan:
 	@mkdir -p $(ROOT)/build/targets
 	cd $(ROOT) && $(OPENROAD) -python -no_splash -exit $(TARGETS_DIR)/bus_plan.py $(TOP_ROUTE_DB) \
 	  --table $(ROOT)/build/targets/bus_plan_table.rst
+
+# ============================================================================
+# Tile port budgets
+# ============================================================================
+
+# The tile is timed alone first, as it was signed off, for the times that
+# its SDC allows at each port. The top is then timed against them at every
+# tile position, on its extracted parasitics where the final SPEF exists and
+# on placement estimates otherwise. The scan ports are judged in the shift
+# mode of both levels and every other port in the functional mode.
+BUDGET_DB      ?= $(ROOT)/build/tcm_top/7_final.odb
+BUDGET_TILE_DB ?= $(ROOT)/build/tcm_tile/$(or $(TILE_VIEW_SOURCE),7_final).odb
+BUDGET_VIEWS   ?= $(or $(TOP_TILE_VIEWS),$(ROOT)/build/tcm_tile/views)
+BUDGET_WORK    ?= $(ROOT)/build/targets/tile_budgets
+
+# $(1) the level's variables
+BUDGET_RUN = cd $(ROOT) && $(1) BUDGET_WORK=$(BUDGET_WORK) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+             $(OPENROAD) -no_init -no_splash -threads 4 -exit $(TARGETS_DIR)/tile_budgets.tcl
+
+.PHONY: tile-budgets
+
+tile-budgets:
+	@test -f $(BUDGET_DB) || { echo "FAIL  tile budgets: no top database $(BUDGET_DB)"; exit 1; }
+	@test -f $(BUDGET_TILE_DB) || { echo "FAIL  tile budgets: no tile database $(BUDGET_TILE_DB)"; exit 1; }
+	@test -f $(BUDGET_VIEWS)/tcm_tile_slow.lib || { echo "FAIL  tile budgets: no tile views in $(BUDGET_VIEWS)"; exit 1; }
+	@mkdir -p $(BUDGET_WORK)
+	@rm -f $(BUDGET_WORK)/tile_ports.tcl $(BUDGET_WORK)/tile_budgets_table.rst
+	@$(call BUDGET_RUN,BUDGET_LEVEL=tcm_tile BUDGET_TILE_DB=$(BUDGET_TILE_DB) \
+	    TILE_BUILD=$(dir $(BUDGET_TILE_DB)) TILE_FLOW=$(ROOT)/flow/tcm_tile) > $(BUDGET_WORK)/tile.log 2>&1 \
+	  || { grep -E '^(FAIL|Error)' $(BUDGET_WORK)/tile.log || tail -3 $(BUDGET_WORK)/tile.log; exit 1; }
+	@grep '^tile_budgets:' $(BUDGET_WORK)/tile.log
+	@$(call BUDGET_RUN,BUDGET_LEVEL=tcm_top BUDGET_DB=$(BUDGET_DB) TOP_BUILD=$(dir $(BUDGET_DB)) \
+	    TOP_FLOW=$(ROOT)/flow/tcm_top TOP_TILE_VIEWS=$(BUDGET_VIEWS) TOP_MAX_LAYER=$(or $(TOP_MAX_LAYER),M7)) \
+	    > $(BUDGET_WORK)/top.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(untimed|missed|PASS|FAIL) ' $(BUDGET_WORK)/top.log \
+	    || { echo "FAIL  tile budgets: no result, see $(BUDGET_WORK)/top.log"; tail -3 $(BUDGET_WORK)/top.log; exit 1; }; \
+	  grep '^tile_budgets: table' $(BUDGET_WORK)/top.log; \
+	  exit $$status
