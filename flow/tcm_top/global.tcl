@@ -41,34 +41,29 @@ set_max_fanout 24 [current_design]
 source $::env(TOP_FLOW)/stations.tcl
 hold_stations $block
 
+# The core reset's trees of synthesis buffers go, and placement builds
+# them again from where their loads are (place.tcl). Each removal lays bare
+# the gates behind it, so it runs until no buffer is left within two gates.
+set removed 0
+for {set round 0} {$round < 3} {incr round} {
+  lassign [core_reset_tree $block] reset_nets reset_buffers
+  if {[llength $reset_buffers] == 0} {
+    break
+  }
+  remove_buffers {*}[lmap inst $reset_buffers {$inst getName}]
+  incr removed [llength $reset_buffers]
+}
+utl::info FLW 527 "Core reset: $removed synthesis buffers removed, [llength $reset_nets] nets."
+hold_reset_drivers $block $reset_nets
+
 # The placer inflates cells by their pin density by about 9%, and at a
 # target only 5 points above the bands' fill (0.62) its overflow stayed at
-# 0.34 for 3,000 iterations. The target is set 20 points above the share of
-# the band rows that the cells fill, and not under 0.70.
-lassign [spine_geometry $block] west_x1 east_x0 rows_y0 rows_y1
-set free_area 0.0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] >= $rows_y0 && [$box yMax] <= $rows_y1} {
-    continue
-  }
-  set free_area [expr {$free_area + double([$box dx]) * [$box dy]}]
-}
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set box    [$inst getBBox]
-  if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} {
-    if {[$master getName] eq "fakeregfile_32x46"} {
-      set free_area [expr {$free_area - double([$box getDX]) * [$box getDY]}]
-    }
-    continue
-  }
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
-}
-set density [expr {max(0.70, $cell_area / $free_area + 0.20)}]
-utl::info FLW 523 [format "Bands: %.0f um2 of movable cells in %.0f um2 of rows, density %.2f." \
-  [expr {$cell_area / 1e6}] [expr {$free_area / 1e6}] $density]
+# 0.34 for 3,000 iterations. At 13 points above the fill of the fullest
+# region (the landing FIFOs, 0.49) it converged and spread the south band's
+# cells over more of the band than at 20 points (0.69). At 0.70 the cells
+# of s2l stood in clusters of that density with empty rows between them.
+set density [expr {max(0.60, [tcl::mathfunc::max {*}[dict values $band_fill]] + 0.13)}]
+utl::info FLW 523 [format "Placement density %.2f." $density]
 
 # Timing-driven placement spent over 40 minutes in its virtual repair of
 # the long spine nets and had not converged. With the stations held and the

@@ -73,6 +73,16 @@ foreach iterm [[[$block findBTerm scan_enable] getNet] getITerms] {
 unset_dont_touch [get_nets [$scan_enable_net getName]]
 buffer_wide_net $block $scan_enable_net 24 [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 
+# The core reset is a synchronous input to every register of the core and
+# the stations, so it gets the same tree from its synchronizer on the
+# spine's centre line.
+source $::env(TOP_FLOW)/stations.tcl
+foreach net [lindex [core_reset_tree $block] 0] {
+  if {[llength [$net getITerms]] > 24} {
+    buffer_wide_net $block $net 24 [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  }
+}
+
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 

@@ -18,7 +18,11 @@ set_false_path -setup -from [get_ports scan_enable]
 # database since the floorplan.
 set top_layer $::env(TOP_MAX_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
+set_global_routing_layer_adjustment M2-M5 0.25
+# M6 and M7 carry the traffic past the keep-out over the first row of
+# tiles, where they have no pins to reach. In the trial route of s2l that
+# cross-section was 81.6% used at 0.25.
+set_global_routing_layer_adjustment M6-$top_layer 0.10
 
 pin_access
 global_route \

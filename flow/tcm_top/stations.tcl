@@ -7,8 +7,9 @@
 # tile pins, and their own wiring then crowds the spine beside the keep-out.
 # So before global placement each station flip-flop is set next to the tile
 # pins that it drives or is driven by, and held there, and every movable
-# cell is fenced into the south band, the north band or the spine by the
-# unit it serves. A hard blockage over the spine did not serve: the initial
+# cell is fenced by the unit it serves: into the south band, the north
+# band, the spine below the keep-out (the landing FIFOs) or the spine
+# above it (the stations' own gates). A hard blockage over the spine did not serve: the initial
 # placement put a third of the cells inside it, where they stayed. After
 # global placement the fences go and the stations are released, so that
 # repair puts its buffers where the wires run and legal placement moves the
@@ -40,6 +41,103 @@ proc spine_geometry {block} {
     if {$rows_y1 eq "" || [$box yMax] > $rows_y1} { set rows_y1 [$box yMax] }
   }
   return [list $west_x1 $east_x0 $rows_y0 $rows_y1]
+}
+
+# The keep-out's placement blockage, the one that lies inside the spine.
+proc spine_keepout {block} {
+  lassign [spine_geometry $block] west_x1 east_x0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] >= $west_x1 && [$box xMax] <= $east_x0} {
+      return $box
+    }
+  }
+  return ""
+}
+
+# The core's reset synchronizer. Synthesis merges its two stages into the
+# first two of the AXI slave's three, which keep the AXI slave's names. Its
+# output resets the south band, every station and the tiles, so it is held
+# on the spine's centre line half way up, as a station serving both ends.
+# Fenced north with the AXI slave in run s2n, it sent the core reset down
+# the die and back up to the stations (-521 ps).
+proc core_reset_flop {name} {
+  return [regexp {^u_(north|core)_reset_sync\.stage\\?\[[01]\\?\]} $name]
+}
+
+# The core reset's fan-out: the nets from the synchronizer's last stage
+# through at most two gates (the output inverter, the test bypass), and the
+# synthesis buffers that each of them feeds. Synthesis built those trees
+# without placement, so in run s2p the reset ran to the south band and back
+# up to the stations. Returns the nets and the buffers.
+proc core_reset_tree {block} {
+  set source ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && [core_reset_flop [$inst getName]] &&
+        [regexp {stage\\?\[1} [$inst getName]]} {
+      set source $inst
+    }
+  }
+  if {$source eq ""} {
+    utl::error FLW 526 "No core reset synchronizer found."
+  }
+  set nets [list [[$source getFirstOutput] getNet]]
+  foreach depth {1 2} {
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && ![[$inst getMaster] isSequential] &&
+            ![[$inst getMaster] isBlock] && ![string match BUFx* [[$inst getMaster] getName]]} {
+          lappend nets [[$inst getFirstOutput] getNet]
+        }
+      }
+    }
+  }
+  set nets [lsort -unique $nets]
+  set buffers {}
+  set queue $nets
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUFx* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend queue [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  return [list $nets $buffers]
+}
+
+# The gates that drive the reset's wide nets (the test bypass, the output
+# inverter) are held with the synchronizer, and the trees grow from there.
+# Left free in run s2q, the bypass went to the north band and the inverter
+# to the south band, and the reset crossed the die twice (-321 ps).
+proc hold_reset_drivers {block nets} {
+  global held_stations
+  set source ""
+  foreach inst $held_stations {
+    if {[core_reset_flop [$inst getName]] && [regexp {stage\\?\[1} [$inst getName]]} {
+      set source $inst
+    }
+  }
+  lassign [$source getLocation] x y
+  set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+  set count 0
+  foreach net $nets {
+    if {[llength [$net getITerms]] <= 24} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {[$driver getPlacementStatus] in {FIRM FIXED} || [[$driver getMaster] isSequential]} {
+      continue
+    }
+    incr count
+    $driver setLocation $x [expr {$y + $count * $row_height}]
+    $driver setPlacementStatus FIRM
+    lappend held_stations $driver
+  }
+  utl::info FLW 528 "Core reset: $count drivers of its wide nets held with its synchronizer."
 }
 
 # ============================================================================
@@ -109,13 +207,7 @@ proc hold_stations {block} {
 
   # Sites that the floorplan left free in the spine: the keep-out and its
   # 9 um sides have no rows, so a station is moved out of that span.
-  set keepout ""
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$box xMin] >= $west_x1 && [$box xMax] <= $east_x0} {
-      set keepout $box
-    }
-  }
+  set keepout [spine_keepout $block]
   set halo [ord::microns_to_dbu 2.0]
 
   set row_height [[lindex [$block getRows] 0] getBBox]
@@ -125,12 +217,15 @@ proc hold_stations {block} {
   set loose 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isSequential] || ![string match *station* [$inst getName]]} {
+    if {![$master isSequential]} {
+      continue
+    }
+    if {![string match *station* [$inst getName]] && ![core_reset_flop [$inst getName]]} {
       continue
     }
     set pins {}
     foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] ne "SIGNAL"} {
+      if {[$iterm getSigType] ne "SIGNAL" || [core_reset_flop [$inst getName]]} {
         continue
       }
       if {[$iterm isOutputSignal]} {
@@ -205,12 +300,26 @@ proc hold_stations {block} {
 # belong to the north band, stations to the spine, every other unit to the
 # south band. Other cells take the label of the nearest flip-flop through
 # the netlist, with nets of more than 40 pins left out so that the clock,
-# reset and scan enable carry no label. A cell as near to the south band's
-# flops as to others goes south: with ties broken in any order, shared hash
+# reset and scan enable carry no label. A flip-flop that synthesis left
+# without its RTL name is labelled like other cells: in run s2l such a
+# register of the B response went south by default, and the path to axi_bid
+# crossed the die three times. A cell as near to the south band's flops as
+# to others goes south: with ties broken in any order, shared hash
 # logic went north and a gather path crossed the die twice (-1.3 ns). Only
 # a station's own gates, next to its flip-flops, go to the spine.
+#
+# The landing FIFOs are fenced apart, into the spine below the keep-out,
+# where only the first tile row's stations stood. In run s2l the south band
+# held every unit at a density of 0.70 and overflowed global routing by
+# 33,159 while that part of the spine was empty. One region of two boxes
+# did not serve, since the global placer spreads a region over its bounding
+# box, which covers the first row of tiles. The gates of the stations that
+# stand there join the landing region (label lowspine), and like the
+# spine's they keep their label to themselves.
 proc fence_bands {block rows_y0 rows_y1} {
-  global band_groups
+  global band_groups band_fill
+  set keepout  [spine_keepout $block]
+  set split_y  [expr {$keepout eq "" ? $rows_y0 : [$keepout yMin]}]
   set label    [dict create]
   set frontier {}
   foreach inst [$block getInsts] {
@@ -222,17 +331,21 @@ proc fence_bands {block rows_y0 rows_y1} {
       continue
     }
     set name [$inst getName]
-    if {[string match *station* $name]} {
-      set tag spine
+    if {[string match _* $name]} {
+      continue
+    } elseif {[string match *station* $name] || [core_reset_flop $name]} {
+      set tag [expr {[lindex [$inst getLocation] 1] < $split_y ? "lowspine" : "spine"}]
     } elseif {[string match u_axi_slave* $name] || [string match u_north_reset_sync* $name]} {
       set tag north
+    } elseif {[string match u_return.g_landing* $name]} {
+      set tag landing
     } else {
       set tag south
     }
     dict set label [$inst getId] $tag
     lappend frontier $inst
   }
-  set rank  [dict create south 0 north 1 spine 2]
+  set rank  [dict create south 0 landing 1 north 2 spine 3 lowspine 3]
   set level 0
   while {[llength $frontier]} {
     set next {}
@@ -241,7 +354,7 @@ proc fence_bands {block rows_y0 rows_y1} {
     }} $rank $label] $frontier]
     foreach inst $frontier {
       set tag [dict get $label [$inst getId]]
-      if {$tag eq "spine" && $level > 0} {
+      if {$tag in {spine lowspine} && $level > 0} {
         continue
       }
       foreach iterm [$inst getITerms] {
@@ -273,30 +386,72 @@ proc fence_bands {block rows_y0 rows_y1} {
   lassign [spine_geometry $block] west_x1 east_x0
   set core [$block getCoreArea]
   set boxes [dict create \
-    south [list [$core xMin] [$core yMin] [$core xMax] $rows_y0] \
-    north [list [$core xMin] $rows_y1 [$core xMax] [$core yMax]] \
-    spine [list $west_x1 $rows_y0 $east_x0 $rows_y1]]
+    south   [list [$core xMin] [$core yMin] [$core xMax] $rows_y0] \
+    landing [list $west_x1 $rows_y0 $east_x0 $split_y] \
+    north   [list [$core xMin] $rows_y1 [$core xMax] [$core yMax]] \
+    spine   [list $west_x1 $split_y $east_x0 $rows_y1]]
   set band_groups {}
-  set counts [dict create south 0 north 0 spine 0 none 0]
-  foreach band {south north spine} {
+  set counts [dict create]
+  set areas  [dict create]
+  foreach band [dict keys $boxes] {
     set region [odb::dbRegion_create $block ${band}_band]
     odb::dbBox_create $region {*}[dict get $boxes $band]
     $region setRegionType EXCLUSIVE
     dict set groups $band [odb::dbGroup_create $region ${band}_band]
     lappend band_groups [list $region [dict get $groups $band]]
+    dict set counts $band 0
+    dict set areas  $band 0.0
   }
+  set unlabelled 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$inst getPlacementStatus] in {FIRM FIXED} ||
         [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
       continue
     }
-    set tag [expr {[dict exists $label [$inst getId]] ? [dict get $label [$inst getId]] : "none"}]
+    set tag [expr {[dict exists $label [$inst getId]] ? [dict get $label [$inst getId]] : "south"}]
+    if {![dict exists $label [$inst getId]]} {
+      incr unlabelled
+    }
+    if {$tag eq "lowspine"} {
+      set tag landing
+    }
     dict incr counts $tag
-    [dict get $groups [expr {$tag eq "none" ? "south" : $tag}]] addInst $inst
+    dict set areas $tag [expr {[dict get $areas $tag] + double([$master getWidth]) * [$master getHeight]}]
+    [dict get $groups $tag] addInst $inst
   }
-  utl::info FLW 524 "Fences: [dict get $counts south] cells south, [dict get $counts north] north,\
-    [dict get $counts spine] in the spine, [dict get $counts none] unlabelled (south)."
+
+  # Share of each region's rows that its cells fill, for the placer's
+  # target density
+  set band_fill [dict create]
+  foreach band [dict keys $boxes] {
+    lassign [dict get $boxes $band] x0 y0 x1 y1
+    set rows 0.0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set dx [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
+      set dy [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
+      if {$dx > 0 && $dy > 0} {
+        set rows [expr {$rows + double($dx) * $dy}]
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ni {FIRM FIXED} || [[$inst getMaster] getName] eq "tcm_tile"} {
+        continue
+      }
+      set box [$inst getBBox]
+      set dx [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
+      set dy [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
+      if {$dx > 0 && $dy > 0} {
+        set rows [expr {$rows - double($dx) * $dy}]
+      }
+    }
+    dict set band_fill $band [expr {$rows > 0 ? [dict get $areas $band] / $rows : 0.0}]
+    utl::info FLW 524 [format "Fence %-7s %6d cells, %6.0f um2 in %6.0f um2 of rows (%.2f)." $band \
+      [dict get $counts $band] [expr {[dict get $areas $band] / 1e6}] [expr {$rows / 1e6}] \
+      [dict get $band_fill $band]]
+  }
+  utl::info FLW 525 "Fences: $unlabelled cells unlabelled (south)."
 }
 
 proc release_stations {block} {
