@@ -20,6 +20,10 @@ TILE_OUT   := $(ROOT)/build/tcm_tile
 TOP_DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TOP_SYNTH_CORES  := 4
 TOP_THREADS      := 8
+
+# Placement runs side by side with other experiments, at 6 threads. Results
+# repeat only at a fixed thread count, so each stage keeps its own.
+top-floorplan top-pdn top-global top-place: TOP_THREADS = 6
 TOP_MAX_LAYER    := M7
 
 # The routed tile's own views once the tile flow has written them, else an

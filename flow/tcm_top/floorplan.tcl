@@ -106,7 +106,12 @@ utl::info FLW 402 [format "Cells %.0f um2 as scan netlist, %.0f um2 of stations,
 # 50% and the lane buffers with the halo that the taps leave around them.
 # Taps, the core margin and the cut rows take about a tenth of that, so the
 # logic fills about 55% of the rows that remain.
-set spine_width   48.0
+#
+# The spine is 72 um wide, not the plan's 48. At 48 the global route of
+# placement s2r overflowed beside the keep-out and where the landing FIFOs
+# meet the south band (81% and 93% of the spine's free tracks in s2n). At
+# 72 the same placement flow routed globally with no overflow.
+set spine_width   72.0
 set channel       10.0
 set band_util     0.50
 set halo          2.0
