@@ -36,7 +36,7 @@ Counted at the south end of the spine, where every bus passes, this is about 1,9
 The tiles route on M1 to M5, and their abstracts block those layers. North-south wires of the top run on M3, M5 and
 M7 in the spine and on M7 over the tiles, and east-west drops to the tile pins on M4 and M6. Power is on M8 and M9.
 No bus has a feedthrough in a tile. The keep-out (a 30 um square in the spine a third of the way up the die) blocks
-M1 to M7, and beside it the spine keeps 9 um on each side with no cells, so the traffic to the northern rows passes
+M1 to M7, and beside it the spine keeps 21 um on each side with no cells, so the traffic to the northern rows passes
 there and over the row-1 tiles on M7.
 
 3 Cross-sections
@@ -47,10 +47,12 @@ each line, the nets whose guides cross it on a vertical layer are counted and se
 in the spine and over the inner 40 um of both tile columns. Tracks under power straps, the keep-out and the tiles'
 obstructions are not counted as free. The script fails when any cross-section reaches 70%.
 
-The table below is from the trial global route of placement s2l (commit 5e4b2c3, runs/top_place.rst), which ended
-with a total overflow of 53,273 after 10 overflow iterations, 33,159 of it in the south band and 16,546 in the spine
-within 15 um of the keep-out.
-The plan is not met there: beside the keep-out the spine's free tracks are 89.8% used and those over the row-1 tiles
-81.6%, against the 70% limit, and ``make bus-plan`` fails. Everywhere else the spine stays below 70%.
+The table below is from a trial global route of placement s2w (commit 21bca5a, 30 overflow iterations, runs/top_place.rst,
+section 6), which ended with no overflow. Every cross-section stays below 70%. The fullest are the spine at the top
+edge of the south band (69.5%), where the landing FIFOs meet the lane arbiters, and the spine beside the keep-out
+(65.3%). The plan's spine of 48 um did not meet the limit: on the trial route of placement s2l the spine beside the
+keep-out was 89.8% used and the inner tile columns there 81.6%, and on that of s2n the spine at the south band's
+edge was 93.1% used. The spine is therefore 72 um wide. The table will be measured again on the top's own global
+route.
 
 .. include:: bus_plan_table.rst

@@ -78,8 +78,8 @@ Unit                   Place         Function
 ``tcm_ls_front``       south band    splits a line into four words for the two tiles of one row,
                                      keeps the load/store queue credits
 ``tcm_station``        spine         register row on each long bus, with no logic
-``tcm_return``         south band    a landing FIFO per bank, eight lane arbiters, the DMA arbiter and
-                                     the DMA read buffer
+``tcm_return``         south band    a landing FIFO per bank (in the spine below the keep-out), eight
+                                     lane arbiters, the DMA arbiter and the DMA read buffer
 ``tcm_retire``         south band    32-slot ring, kind and tag table, lane-written bits, lane buffers,
                                      response register
 ``tcm_axi_slave``      north band    AXI4 slave, bursts to words, hash, DMA credits, R FIFO
@@ -323,12 +323,13 @@ be replaced by measured values.
 Source                 Tile cells      Tile (um)       Tile util       Top cells       Die (um)
 =====================  ==============  ==============  ==============  ==============  ==============
 First cut (estimate)   20,000          80 x 136        53%             24,000          208 x 624
-**Measured**           15,626          78.46 x 131.76  54.0%           47,387          207.09 x 649.35
+**Measured**           15,626          78.46 x 131.76  54.0%           47,387          231.12 x 639.09
 =====================  ==============  ==============  ==============  ==============  ==============
 
-The measured row gives the synthesized cell counts, the tile's floorplan and the top's floorplan of commit d59e173
-and later (runs/tile_route.rst, runs/top_place.rst). The top's south band is 72.36 um and its north band 15.39 um,
-because the top has about twice the estimated cells. The regions below are those of the first cut.
+The measured row gives the synthesized cell counts, the tile's floorplan and the top's floorplan of commit 21bca5a
+(runs/tile_route.rst, runs/top_place.rst). The top's south band is 63.72 um and its north band 13.77 um, because the
+top has about twice the estimated cells, and its spine is 72 um wide instead of 48. The regions below are those of
+the first cut, and the changes of the measured floorplan follow the sketch.
 
 7.2 Regions
 -----------
@@ -369,6 +370,17 @@ The sketch below shows the arrangement, not to scale.
    APB pins on the west edge near the south-west corner
 
 The rows are 10 um apart. Each channel between tiles is a plain channel, within the specification's 12 um.
+
+The measured floorplan differs from the first cut in three ways, each taken from a placement or global route of the
+top (runs/top_place.rst, sections 5 and 6).
+
+- The spine is 72 um wide. At 48 um the global route overflowed beside the keep-out and at the south band's top edge,
+  where 81% to 93% of the spine's free tracks were used. At 72 um every cross-section stays below 70%
+  (doc/bus_plan.rst).
+- The landing FIFOs stand in the spine below the keep-out, between the first tile row's stations. In the south band
+  with every other unit they filled it to a placement density of 0.70, and its global route overflowed.
+- The core's reset synchronizer stands on the spine's centre line half way up, so that its synchronous reset reaches
+  the south band, the stations and the north band within one cycle.
 
 7.3 Pins and macros
 -------------------

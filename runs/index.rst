@@ -24,4 +24,7 @@ top placement          9dc7c1f   placed                 -0.133    -0.433    -0.0
 top placement, later   0b70c11   placed, global route   -0.0996   -0.370    -0.018    2899      n/r    92330 (71%)      top_place.rst
 top s2k                before    placed                 -1.300    -140.0    -0.026    n/r       n/r    n/r              top_place.rst
 top s2l                5e4b2c3   placed, global route   -1.121    -12.78    -0.027    53273     n/r    94021 (71%)      top_place.rst
+top s2n                before    placed, global route   -0.522    -224.3    -0.030    10226     n/r    n/r              top_place.rst
+top s2r                6f3e6b7   placed                 -0.062    -0.094    -0.027    n/r       n/r    93796 (71%)      top_place.rst
+top s2w                21bca5a   placed, global route   -0.032    -0.032    -0.027    0         n/r    93822 (64%)      top_place.rst
 =====================  ========  =====================  ========  ========  ========  ========  =====  ===============  ======================

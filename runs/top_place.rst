@@ -143,3 +143,96 @@ over the tiles and channels. The south band now holds all of the units at a plac
 passes the keep-out in the spine, where scripts/bus_plan.py counts 89.8% of the free tracks used (doc/bus_plan.rst).
 The fences moved the congestion rather than removing it. Before the next placement, the south band needs a lower
 density and the traffic beside the keep-out needs M7 over the row-1 tiles, which it uses to only half its tracks.
+
+5 Runs s2m to s2r
+=================
+
+The next session's placements took the fixes of section 4 and the causes that each run showed in turn. All ran the
+top flow on RTL b55aa15 with the tile's routed views. Setup slack is at the slow corner on placement estimates.
+
+======  =========================================================  ===========  ============  =====================
+Run     Change                                                     WNS (ns)     TNS (ns)      Trial global route
+======  =========================================================  ===========  ============  =====================
+s2l     section 4                                                  -1.121       -12.78        53,273 (10 iter.)
+s2m     nameless flip-flops labelled by neighbours, south region   stopped      stopped       74,886 on the global
+        given a second box over the spine below the keep-out                                  placement
+s2n     landing FIFOs in a region of their own below the keep-out  -0.522       -224.3        10,226 (10 iter.)
+s2p     core reset synchronizer held on the spine's centre line    -0.296       -32.55        not run
+s2q     its synthesis buffer trees removed and rebuilt by          -0.321       -280.5        not run
+        location, density 0.62
+s2r     the gates driving the reset's wide nets held with the      -0.062       -0.094        see section 6
+        synchronizer
+======  =========================================================  ===========  ============  =====================
+
+**s2m.** The trial route of its global placement overflowed over the first row of tiles, where no cell can stand.
+The global placer had spread the south region over the bounding box of its two boxes (its log gives a region area of
+41,062 um², against 20,974 um² of the two boxes), so cells stood over the row-0 and row-1 tiles. The run was stopped
+in repair. From s2n on, the landing FIFOs (``u_return.g_landing``, 14,006 cells with their neighbours) have a region
+of their own over the spine below the keep-out, and the south band's region is one rectangle again.
+
+**s2n.** The south band's overflow fell from 33,159 to 450, and the total to 10,226. Timing was worse: 1,659 of the
+1,672 failing endpoints started at ``u_north_reset_sync.stage[1]``. Synthesis merges the core's two-stage reset
+synchronizer into the first two stages of the AXI slave's three, under the AXI slave's names, so the core reset was
+fenced into the north band with the AXI slave and ran down the die to the south band and up again to the stations.
+
+**s2p and s2q.** With the synchronizer held on the spine's centre line (s2p), the reset still reached the stations
+through the south band, because synthesis had built its buffer trees with no regard to placement. s2q removes those
+trees before global placement (180 buffers, which leaves two wide nets of 1,194 and 208 loads) and builds them again
+after it, as for the scan enable, by halving the loads along the longer side. The test bypass gate and the output
+inverter that drive those nets were still free, and went to the north and the south band.
+
+**s2r.** The two drivers are held with the synchronizer during global placement. Its report reads:
+
+.. code-block:: text
+
+   worst slack max -62.3
+   tns max -94.4
+   worst slack min -26.5
+   u_axi_slave.g_credit[3].count[1]$_SDFF_PN0_/D        1051.12  1113.37  -62.25 (VIOLATED)
+   u_return.g_landing[12].read_pointer[4]$_SDFFE_PN0P_/D 1035.06  1067.21  -32.15 (VIOLATED)
+
+Two register endpoints fail, against about 72 in s2l and 1,672 in s2n. The target of -0.055 ns is missed by 7 ps.
+Design area is 93,796 um² (71%).
+
+6 Run s2w: the spine at 72 um
+=============================
+
+A trial global route of s2n (10 overflow iterations) put its overflow of 10,226 beside the keep-out (6,736) and in
+the spine at the top edge of the south band (1,755), where the landing FIFOs meet the lane arbiters.
+``scripts/bus_plan.py`` counted 81.2% of the spine's free tracks used beside the keep-out, 81.8% over the inner tile
+columns there and 93.1% at the south band's edge. About 3,000 wires cross that edge and about 1,950 pass the
+keep-out, so no placement within a 48 um spine would have met the 70% of doc/bus_plan.rst. Some routes even ran
+through the keep-out's gcells, which have no capacity.
+
+Run s2w is s2r with the spine widened to 72 um (commit 21bca5a, global placement and placement at 6 threads). The die
+is 231.12 x 639.09 um and the south band 63.72 um. Its report reads:
+
+.. code-block:: text
+
+   [INFO FLW-0403] Die 231.120 x 639.090 um, south band 63.72 um, north band 13.77 um, spine 72.04 um, channels 10.80 um.
+   [INFO FLW-0524] Fence landing  14006 cells,   2645 um2 in   8803 um2 of rows (0.30).
+   [INFO FLW-0523] Placement density 0.60.
+   worst slack max -32.0
+   tns max -32.0
+   worst slack min -26.6
+   u_axi_slave.g_credit[3].count[1]$_SDFF_PN0_/D   1051.08  1083.11  -32.03 (VIOLATED)
+
+A trial global route of it (M2 to M7, adjustments 0.25 and 0.10 on M6 and M7, 30 overflow iterations allowed, 4
+threads) ended with no overflow after 6.5 minutes and 1.55 m of wire, and every cross-section of ``bus_plan.py`` is
+below 70% (69.5% at the south band's edge, 65.3% beside the keep-out).
+
+=========================  ============  ===========  ===========
+Figure                     s2r           s2w          Target
+=========================  ============  ===========  ===========
+Setup WNS, slow corner     -0.062 ns     -0.032 ns    -0.055 ns
+Setup TNS, slow corner     -0.094 ns     -0.032 ns
+Failing endpoints (clk)    2             1
+Hold WNS, before repair    -0.027 ns     -0.027 ns
+Design area                93,796 um²    93,822 um²
+Core utilization           71%           64%
+Global route overflow      10,226 (s2n)  0
+=========================  ============  ===========  ===========
+
+The placed timing target of -0.055 ns is met by s2w. The picture ``tcm_top_place.png`` is of s2w: the landing FIFOs
+fill the spine below the keep-out, the other units the south band, the AXI slave the north band, and the stations
+line the tile edges up the spine.
