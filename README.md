@@ -17,12 +17,12 @@ doc/models.rst and the integration notes doc/integration.rst.
 
 The design is **not signed off**. The tile `tcm_tile` is signed off: its whole `signoff run` at 1adced4, on the
 routed database of run f1, ends in SIGNOFF PASS with its figures recorded in runs/signoff.csv (runs/tile_signoff.rst).
-The top `tcm_top` is placed at full size on its designed floorplan (run s2l, runs/top_place.rst), with the units in
-the bands, the stations next to their tiles and each tile chain between top flip-flops. That placement misses setup
-by 1.121 ns, because a register without its RTL name was fenced into the wrong band, and its trial global route
-overflows (53,273, mostly in the south band and beside the keep-out), worse than the earlier placement's 2,899. The
-fixes are described in the run record but not yet placed. The top has no clock tree, routing or sign-off run yet. Its open items stand in signoff/pending with
-their causes.
+The top `tcm_top` is placed at full size on its designed floorplan (run s2w, runs/top_place.rst), with the units in
+the bands, the landing FIFOs in the spine below the keep-out, the stations next to their tiles and each tile chain
+between top flip-flops. The spine is 72 um wide instead of the plan's 48, because at 48 um its global route
+overflowed beside the keep-out. Placement s2w meets the placed target (WNS -0.032 ns) and its trial global route ends
+with no overflow. The top's clock tree, routing, stream and whole sign-off run are the next steps, and its open items
+stand in signoff/pending with their causes.
 
 The RTL is frozen at b55aa15. Later RTL changes need a reason from a report, a review or a failing test, and CI runs
 coverage and mutants on every landing.
@@ -32,7 +32,7 @@ coverage and mutants on every landing.
 | Sustained gather rate, turbo stream (RTL) | at least 0.6 per cycle | 0.958 | 1adced4, tile `signoff run` (bench) | met on RTL |
 | Conflict-free gather latency (RTL) | at most 16 cycles | 13 | 1adced4, tile `signoff run` (bench) | met on RTL |
 | Latency spread over banks (RTL) | 0 | 0 | 1adced4, tile `signoff run` (bench) | met on RTL |
-| Rate on gate-level netlists | at least 0.6 | tile: the bench passes on the tile's synthesized and final netlists (gatesim 22 of 22) | 1adced4, tile `signoff run` | met for the tile; the top's netlists not run |
+| Rate on gate-level netlists | at least 0.6 | tile: the bench passes on the tile's synthesized and final netlists (gatesim 22 of 22); top: all 11 runs pass on the synthesized netlist | 1adced4, tile `signoff run`; d3d0233, top `signoff run --only bench,gatesim` | met for the tile; the top's final netlist not run |
 | Mutants caught | 26 of 30, 14 of 20 control | top 30 of 30, 18 of 20; tile 29 of 30, 20 of 20 | 88c600a (top), 1adced4 (tile) | met |
 | Coverage, lines and branches | 90% | top: passes (3 of 3 items); tile: 100% and 100% | b55aa15 RTL, `signoff --only coverage` (top); 1adced4 (tile) | met |
 | Reference model rate, depth 16 / 32 / 48 | at least 0.6 | 0.962 / 0.962 / 0.962 | 3a1a738, `python3 model/tcm_ref.py rates` | met in the model |
@@ -41,17 +41,17 @@ coverage and mutants on every landing.
 | Top cells (estimate about 16,000; plan 24,000) | | 47,387 synthesized, 12,417 flip-flops | b55aa15, `make top-synth` | over the estimate; the landing FIFOs, read buffer and stations hold most of it |
 | Tile placed setup WNS, slow corner | at least -0.055 ns at placement | +0.022 ns | runs/tile_route.rst, run p11 | met |
 | Tile signed-off setup and hold, every mode and corner | no negative slack | setup +0.132 ns, hold +0.004 ns | 1adced4, tile `signoff run` | met |
-| Top placed setup WNS, slow corner | at least -0.055 ns at placement | -1.121 ns (TNS -12.78 ns) on `axi_bid` and the DMA path; the AXI readies +0.081 ns and `scan_out` +0.458 ns, which missed before | 5e4b2c3, run s2l (runs/top_place.rst) | missed |
+| Top placed setup WNS, slow corner | at least -0.055 ns at placement | -0.032 ns (TNS -0.032 ns, one endpoint) | 21bca5a, run s2w (runs/top_place.rst) | met |
 | Tile utilization | 54% | 54.0% at floorplan, 54.57% placed | 7bd2ae2 `make check-targets-tile`; run p11 | met |
-| SLVT share | at most 32% per level | tile 6.0%; top 13.2% | 7bd2ae2 (tile), 5e4b2c3 run s2l (top), `make check-targets-*` | met at placement |
-| Channels between tiles | at most 12 um | 10.80 um widest | 5e4b2c3, run s2l, `make check-targets-top` | met |
+| SLVT share | at most 32% per level | tile 6.0%; top 11.9% | 7bd2ae2 (tile), 21bca5a run s2w (top), `make check-targets-*` | met at placement |
+| Channels between tiles | at most 12 um | 10.80 um widest | 21bca5a, run s2w, `make check-targets-top` | met |
 | Scan shift through every chain | every chain | tile: 4 of 4 chains | 3e639e8, `make check-scan-tile` | tile met; top not run on a final netlist |
 | Four-state control outputs after reset | none unknown | tile 4 of 4; top 15 of 15 | 3e639e8 (tile), b55aa15 (top), `make check-xprop-*` | met |
 | Top setup and hold, every mode and corner (sign-off) | no negative slack | not routed | | open |
 | Flat timing across both levels | closes in every mode | not run on extracted layouts | | open |
 | Static IR drop | 1% tile, 2% top, 3% total | tile 0.323% at 28.7 mW; top not routed | 1adced4, tile `signoff run` | tile met; top open |
 | DRC and LVS | clean | tile: drc and lvs pass; top not routed | 1adced4, tile `signoff run` | tile met; top open |
-| Spine cross-sections | below 70% of tracks | 89.8% of the spine's free tracks beside the keep-out (81.6% over the row-1 tiles); below 70% elsewhere | 5e4b2c3, run s2l trial global route, `scripts/bus_plan.py` (doc/bus_plan.rst) | missed |
+| Spine cross-sections | below 70% of tracks | 69.5% at the south band's edge, 65.3% beside the keep-out, lower elsewhere | 21bca5a, trial global route of run s2w, `scripts/bus_plan.py` (doc/bus_plan.rst) | met on a trial route; the top's own route not measured yet |
 
 ## Tools
 
