@@ -73,7 +73,7 @@ endef
 # Stages
 # ============================================================================
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-global top-place top-picture top-check top-cts top-route top-final
+.PHONY: top-views top-synth top-floorplan top-pdn top-global top-place top-picture top-check top-cts top-groute top-route top-final
 
 # One session per corner, each from the tile's SDC without its driving cell.
 TOP_VIEW_RUN = TILE_DB=$(TOP_TILE_DB) TILE_SDC=$(ROOT)/flow/tcm_tile/tcm_tile.sdc \
@@ -142,8 +142,13 @@ top-cts: top-place
 	  $(TOP_BUILD)/5_cts.odb,\
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_cts.log $(TOP_FLOW)/cts.tcl >/dev/null)
 
-top-route: top-cts
-	$(call top_stage,route,$(TOP_STAMP)/cts $(TOP_SETUP) $(TOP_FLOW)/route.tcl,\
+top-groute: top-cts
+	$(call top_stage,groute,$(TOP_STAMP)/cts $(TOP_SETUP) $(TOP_FLOW)/groute.tcl,\
+	  $(TOP_BUILD)/6_groute.odb,\
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_groute.log $(TOP_FLOW)/groute.tcl >/dev/null)
+
+top-route: top-groute
+	$(call top_stage,route,$(TOP_STAMP)/groute $(TOP_SETUP) $(TOP_FLOW)/route.tcl,\
 	  $(TOP_BUILD)/6_route.odb,\
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_route.log $(TOP_FLOW)/route.tcl >/dev/null)
 

@@ -1,78 +1,15 @@
 # ----------------------------------------------------------------------------
-# route.tcl : top global and detailed routing
+# route.tcl : top detailed routing
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1
-set input_db 5_cts.odb
+set input_db 6_groute.odb
 source $::env(TOP_FLOW)/setup.tcl
-set_propagated_clock [all_clocks]
 
-# Setup of scan_enable at the functional clock is not repaired (cts.tcl).
-set_false_path -setup -from [get_ports scan_enable]
-
-# ============================================================================
-# Global route
-# ============================================================================
-
-# Signals run on M2 to M7, over the tiles on M6 and M7, and M8 and M9 carry
-# only the supply mesh. The keep-out's obstructions on M1 to M7 are in the
-# database since the floorplan.
+# The router takes its layers, M2 to the top layer, from set_routing_layers,
+# and the guides of the global route from the database.
 set top_layer $::env(TOP_MAX_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-M5 0.25
-# M6 and M7 carry the traffic past the keep-out over the first row of
-# tiles, where they have no pins to reach. In the trial route of s2l that
-# cross-section was 81.6% used at 0.25.
-set_global_routing_layer_adjustment M6-$top_layer 0.10
 
-pin_access
-global_route \
-  -congestion_iterations     30 \
-  -congestion_report_file    $build/reports/6_congestion.rpt \
-  -verbose
-
-# Without -allow_congestion, global_route stops the stage with GRT-0116
-# while any overflow is left, so the detailed router never starts on it.
-
-# ============================================================================
-# Repair with global-route parasitics
-# ============================================================================
-
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin 0 -verbose
-
-# As after the tree, hold keeps 10 ps for flat timing, and the kit's delay
-# cells are freed for this repair only.
-set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 10 -verbose
-set_dont_use $delay_cells
-
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/6_congestion_repair.rpt
-check_placement -verbose
-estimate_parasitics -global_routing
-
-set report $build/reports/6_global_route.rpt
-file mkdir [file dirname $report]
-report_clock_skew                                                      >  $report
-report_worst_slack -max -digits 1                                      >> $report
-report_tns -digits 1                                                   >> $report
-report_worst_slack -min -digits 1                                      >> $report
-report_checks -path_delay max -group_path_count 5 -corner slow -digits 1 >> $report
-report_checks -path_delay min -group_path_count 3 -corner fast -digits 1 >> $report
-report_check_types -max_slew -max_capacitance -violators               >> $report
-
-# ============================================================================
-# Detailed route
-# ============================================================================
-
-# The repaired global route is kept, so detailed routing can be run again
-# on its own.
-write_db $build/6_groute.odb
-
-# The router takes its layers, M2 to the top layer, from set_routing_layers.
 detailed_route \
   -output_drc           $build/reports/6_route_drc.rpt \
   -drc_report_iter_step 5 \

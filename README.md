@@ -69,6 +69,7 @@ Icarus Verilog, KLayout, Python 3 and, for `make model` only, rumur (Debian pack
 | `make top-cts top-route top-final` | the top's clock tree, routing, final database and stream |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's own scripts (scripts/signoff.sh) |
 | `make bus-plan` | spine cross-sections from the top's global route |
+| `make tile-budgets` | the tile's port budgets at every position in the top (doc/tile_budgets.rst) |
 | `make tile-cts tile-route tile-final tile-views` | the tile's later stages and its views for the top |
 | `make check-targets-tile`, `make check-targets-top` | the project's own target checks |
 | `make check-scan-tile`, `make check-xprop-top` | scan shift simulation and the four-state reset check |
