@@ -47,12 +47,12 @@ each line, the nets whose guides cross it on a vertical layer are counted and se
 in the spine and over the inner 40 um of both tile columns. Tracks under power straps, the keep-out and the tiles'
 obstructions are not counted as free. The script fails when any cross-section reaches 70%.
 
-The table below is from a trial global route of placement s2w (commit 21bca5a, 30 overflow iterations, runs/top_place.rst,
-section 6), which ended with no overflow. Every cross-section stays below 70%. The fullest are the spine at the top
-edge of the south band (69.5%), where the landing FIFOs meet the lane arbiters, and the spine beside the keep-out
-(65.3%). The plan's spine of 48 um did not meet the limit: on the trial route of placement s2l the spine beside the
-keep-out was 89.8% used and the inner tile columns there 81.6%, and on that of s2n the spine at the south band's
-edge was 93.1% used. The spine is therefore 72 um wide. The table will be measured again on the top's own global
-route.
+The table below is from the top's own global route (6_groute.odb of commit bd641a8, after the clock tree and the
+repairs that follow the global route, runs/top_route.rst), which ended with no overflow. One cross-section misses the
+limit: the spine at the top edge of the south band, where the landing FIFOs meet the lane arbiters, is 72.5% used
+(69.5% on the trial route of the placement alone, before the repair buffers). Beside the keep-out the spine is 65.4%
+used, and every other cross-section stays below 64%. The plan's spine of 48 um missed by more: on the trial route
+of placement s2l the spine beside the keep-out was 89.8% used and the inner tile columns there 81.6%, and on that of
+s2n the spine at the south band's edge was 93.1% used. The spine is therefore 72 um wide.
 
 .. include:: bus_plan_table.rst

@@ -27,4 +27,6 @@ top s2l                5e4b2c3   placed, global route   -1.121    -12.78    -0.0
 top s2n                before    placed, global route   -0.522    -224.3    -0.030    10226     n/r    n/r              top_place.rst
 top s2r                6f3e6b7   placed                 -0.062    -0.094    -0.027    n/r       n/r    93796 (71%)      top_place.rst
 top s2w                21bca5a   placed, global route   -0.032    -0.032    -0.027    0         n/r    93822 (64%)      top_place.rst
+top cts (s2w)          21bca5a   clock tree             -0.089    -5.794    -0.100    n/r       n/r    94908 (65%)      top_route.rst
+top r2                 bd641a8   global route, repair   -0.265    -21.77    -0.105    0         n/r    n/r              top_route.rst
 =====================  ========  =====================  ========  ========  ========  ========  =====  ===============  ======================

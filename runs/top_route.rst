@@ -51,3 +51,32 @@ the worst slack unchanged at -160 ps (TNS from -89.4 to -88.6 ns), and the run w
 split into ``top-groute`` (global route and repair, 6_groute.odb) and ``top-route`` (detailed route), and both
 repairs after the global route are bounded to 200 iterations (commit bd641a8). The misses are left to an ECO on the
 routed database, after the tree's spread among the top's registers has been dealt with.
+
+3 Global route with bounded repair
+==================================
+
+Run r2 (commit bd641a8, ``make top-groute``, 8 threads, 3,265 s) repeated the global route of r1, with the same
+result (no overflow, 1.63 m of wire), and ran the bounded repairs. Setup repair on 102 of the 1,029 failing
+endpoints stopped with RSZ-0062, and hold repair inserted 247 buffers and stopped with RSZ-0064. The incremental
+global route after them also ended with no overflow. The stage's report, on the global route's parasitics, reads:
+
+.. code-block:: text
+
+   Clock clk
+   1114.21 source latency u_retire.vc_resp_data[60]$_SDFF_PP0_/CLK ^
+   -664.48 target latency u_retire.read_tag[0]$_DFFE_PP_/CLK ^
+    457.54 setup skew
+   worst slack max -265.2
+   tns max -21767.5
+   worst slack min -104.9
+
+The worst setup path runs from a landing FIFO's data register in the spine (launched 840 ps after the edge) through
+a lane arbiter to the write data of a lane buffer at the south-west corner (captured at 853 ps), 1,331 ps of data
+path. Moving the landing FIFOs into the spine lengthened this path, and the spread of the top's clock arrivals
+takes the rest of the period. Both are open.
+
+``make bus-plan`` on 6_groute.odb fails at one cross-section: the spine at the south band's top edge is 72.5% used
+against the 70% of doc/bus_plan.rst (3,299 nets on 4,550 free tracks). Beside the keep-out the spine is 65.4% used.
+
+The detailed route (``make top-route`` from 6_groute.odb) was started at the end of the session and had not finished
+when the session closed. The top has no detailed route, stream or sign-off run yet.

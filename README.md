@@ -20,9 +20,11 @@ routed database of run f1, ends in SIGNOFF PASS with its figures recorded in run
 The top `tcm_top` is placed at full size on its designed floorplan (run s2w, runs/top_place.rst), with the units in
 the bands, the landing FIFOs in the spine below the keep-out, the stations next to their tiles and each tile chain
 between top flip-flops. The spine is 72 um wide instead of the plan's 48, because at 48 um its global route
-overflowed beside the keep-out. Placement s2w meets the placed target (WNS -0.032 ns) and its trial global route ends
-with no overflow. The top's clock tree, routing, stream and whole sign-off run are the next steps, and its open items
-stand in signoff/pending with their causes.
+overflowed beside the keep-out. Placement s2w meets the placed target (WNS -0.032 ns). Its clock tree is built and
+its global route ends with no overflow (run r2, runs/top_route.rst), but the top's registers' clock arrivals spread
+over about 450 ps, and after the tree and global route setup misses by 265 ps and hold by 105 ps on estimated
+parasitics. The top has no detailed route, stream or sign-off run yet, and its open items stand in signoff/pending
+with their causes.
 
 The RTL is frozen at b55aa15. Later RTL changes need a reason from a report, a review or a failing test, and CI runs
 coverage and mutants on every landing.
@@ -45,13 +47,13 @@ coverage and mutants on every landing.
 | Tile utilization | 54% | 54.0% at floorplan, 54.57% placed | 7bd2ae2 `make check-targets-tile`; run p11 | met |
 | SLVT share | at most 32% per level | tile 6.0%; top 11.9% | 7bd2ae2 (tile), 21bca5a run s2w (top), `make check-targets-*` | met at placement |
 | Channels between tiles | at most 12 um | 10.80 um widest | 21bca5a, run s2w, `make check-targets-top` | met |
-| Scan shift through every chain | every chain | tile: 4 of 4 chains | 3e639e8, `make check-scan-tile` | tile met; top not run on a final netlist |
+| Scan shift through every chain | every chain | tile: 4 of 4 chains; top on its placed netlist (run s2w, tiles as their final netlists): 40 of 40 chains and every scan flop on a chain | 3e639e8 (tile), 21bca5a (top), `scripts/scan_shift_sim.py` | tile met; top met on the placed netlist, not yet on a final one |
 | Four-state control outputs after reset | none unknown | tile 4 of 4; top 15 of 15 | 3e639e8 (tile), b55aa15 (top), `make check-xprop-*` | met |
-| Top setup and hold, every mode and corner (sign-off) | no negative slack | not routed | | open |
+| Top setup and hold, every mode and corner (sign-off) | no negative slack | not routed in detail; the flow reads setup -0.265 ns and hold -0.105 ns after global route | bd641a8, run r2 (runs/top_route.rst) | open |
 | Flat timing across both levels | closes in every mode | not run on extracted layouts | | open |
 | Static IR drop | 1% tile, 2% top, 3% total | tile 0.323% at 28.7 mW; top not routed | 1adced4, tile `signoff run` | tile met; top open |
 | DRC and LVS | clean | tile: drc and lvs pass; top not routed | 1adced4, tile `signoff run` | tile met; top open |
-| Spine cross-sections | below 70% of tracks | 69.5% at the south band's edge, 65.3% beside the keep-out, lower elsewhere | 21bca5a, trial global route of run s2w, `scripts/bus_plan.py` (doc/bus_plan.rst) | met on a trial route; the top's own route not measured yet |
+| Spine cross-sections | below 70% of tracks | 72.5% at the south band's top edge in the spine; 65.4% beside the keep-out; at most 64% elsewhere | bd641a8, run r2 global route, `make bus-plan` (doc/bus_plan.rst) | missed at one cross-section |
 
 ## Tools
 
