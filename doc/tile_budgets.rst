@@ -98,11 +98,29 @@ both modes, because they are written with ``scan_enable`` free and keep the arcs
 2.4 Running
 -----------
 
-``make tile-budgets`` runs scripts/tile_budgets.tcl twice. The first session times the tile alone with its SDC of each
-mode, as it was signed off, and writes each port's limits. The second loads the top database with the tile's Liberty
-views and measures every bus of every tile instance against them, first under the top's functional SDC and then under
-its shift SDC. It reads the top's SPEF when a final database is given
-and its SPEF exists, and uses placement estimates otherwise. The generated table states which was used.
+``make tile-budgets`` runs scripts/tile_budgets.tcl in five sessions. Each mode of each level is timed in a session of
+its own, because the SDCs set input delays with a reference pin once a clock tree is built, and OpenSTA can neither
+replace nor unset such a delay. The two tile sessions time the tile alone with its SDC of the mode, as it was signed
+off, and write each port's limits. The two top sessions load the top database with the tile's Liberty views and
+measure every bus of the mode at every tile instance against those limits, under the top's SDC of that mode. They
+read the top's SPEF when a final database is given and its SPEF exists, and use placement estimates otherwise. The
+last session joins the margins of both modes, writes the table and gives the verdict. The generated table states
+which parasitics and clocks were used.
+
+The files that the sessions leave in the work folder are listed below.
+
+==================================================  =====================================================
+File                                                Contents
+==================================================  =====================================================
+``tile_func.log`` ``tile_shift.log``                Logs of the tile sessions
+``tile_ports_func.tcl`` ``tile_ports_shift.tcl``    Limits of the tile's ports in each mode
+``top_func.log`` ``top_shift.log``                  Logs of the top sessions
+``top_func.tcl`` ``top_shift.tcl``                  Margins of each bus at each position in each mode
+``report.log``                                      Margins of every bus, misses and the verdict
+``tile_budgets_table.rst``                          Generated table
+==================================================  =====================================================
+
+The target takes the variables below.
 
 ===================  =====================================  ===========================================
 Variable             Default                                Use
@@ -113,9 +131,9 @@ Variable             Default                                Use
 ``BUDGET_WORK``      build/targets/tile_budgets             Logs, port limits and the generated table
 ===================  =====================================  ===========================================
 
-The target fails when a database, an SDC or the views are missing, when a tile port has no delay in the tile's SDC
-of its mode, when a tile pin in the top has no timed path in that mode, and when any bus misses its budget at any
-position.
+The target fails when a database, an SDC or the views are missing, when a session stops on an error, when a tile port
+has no delay in the tile's SDC of its mode, when a tile pin in the top has no timed path in that mode, and when any
+bus misses its budget at any position.
 
 3 Results
 =========

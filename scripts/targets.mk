@@ -98,10 +98,27 @@ BUDGET_DB      ?= $(ROOT)/build/tcm_top/7_final.odb
 BUDGET_TILE_DB ?= $(ROOT)/build/tcm_tile/$(or $(TILE_VIEW_SOURCE),7_final).odb
 BUDGET_VIEWS   ?= $(or $(TOP_TILE_VIEWS),$(ROOT)/build/tcm_tile/views)
 BUDGET_WORK    ?= $(ROOT)/build/targets/tile_budgets
+BUDGET_MODES   := func shift
 
 # $(1) the level's variables
 BUDGET_RUN = cd $(ROOT) && $(1) BUDGET_WORK=$(BUDGET_WORK) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
              $(OPENROAD) -no_init -no_splash -threads 4 -exit $(TARGETS_DIR)/tile_budgets.tcl
+
+# Every mode of a level is timed in a session of its own, because OpenSTA
+# can't remove the input delays with a reference pin that the SDCs set once
+# a clock tree is built.
+BUDGET_TILE_VARS = BUDGET_LEVEL=tcm_tile BUDGET_TILE_DB=$(BUDGET_TILE_DB) TILE_BUILD=$(dir $(BUDGET_TILE_DB)) \
+                   TILE_FLOW=$(ROOT)/flow/tcm_tile
+BUDGET_TOP_VARS  = BUDGET_LEVEL=tcm_top BUDGET_DB=$(BUDGET_DB) TOP_BUILD=$(dir $(BUDGET_DB)) \
+                   TOP_FLOW=$(ROOT)/flow/tcm_top TOP_TILE_VIEWS=$(BUDGET_VIEWS) TOP_MAX_LAYER=$(or $(TOP_MAX_LAYER),M7)
+
+# $(1) level, $(2) the level's variables
+BUDGET_MODE_RUNS = for mode in $(BUDGET_MODES); do \
+                     log=$(BUDGET_WORK)/$(1)_$$mode.log; \
+                     ( $(call BUDGET_RUN,$(2) BUDGET_MODE=$$mode) ) > $$log 2>&1 \
+                       || { grep -E '^(FAIL|Error)' $$log || tail -3 $$log; exit 1; }; \
+                     grep '^tile_budgets:' $$log; \
+                   done
 
 .PHONY: tile-budgets
 
@@ -110,16 +127,12 @@ tile-budgets:
 	@test -f $(BUDGET_TILE_DB) || { echo "FAIL  tile budgets: no tile database $(BUDGET_TILE_DB)"; exit 1; }
 	@test -f $(BUDGET_VIEWS)/tcm_tile_slow.lib || { echo "FAIL  tile budgets: no tile views in $(BUDGET_VIEWS)"; exit 1; }
 	@mkdir -p $(BUDGET_WORK)
-	@rm -f $(BUDGET_WORK)/tile_ports.tcl $(BUDGET_WORK)/tile_budgets_table.rst
-	@$(call BUDGET_RUN,BUDGET_LEVEL=tcm_tile BUDGET_TILE_DB=$(BUDGET_TILE_DB) \
-	    TILE_BUILD=$(dir $(BUDGET_TILE_DB)) TILE_FLOW=$(ROOT)/flow/tcm_tile) > $(BUDGET_WORK)/tile.log 2>&1 \
-	  || { grep -E '^(FAIL|Error)' $(BUDGET_WORK)/tile.log || tail -3 $(BUDGET_WORK)/tile.log; exit 1; }
-	@grep '^tile_budgets:' $(BUDGET_WORK)/tile.log
-	@$(call BUDGET_RUN,BUDGET_LEVEL=tcm_top BUDGET_DB=$(BUDGET_DB) TOP_BUILD=$(dir $(BUDGET_DB)) \
-	    TOP_FLOW=$(ROOT)/flow/tcm_top TOP_TILE_VIEWS=$(BUDGET_VIEWS) TOP_MAX_LAYER=$(or $(TOP_MAX_LAYER),M7)) \
-	    > $(BUDGET_WORK)/top.log 2>&1; \
+	@rm -f $(BUDGET_WORK)/tile_ports_*.tcl $(BUDGET_WORK)/top_*.tcl $(BUDGET_WORK)/tile_budgets_table.rst
+	@$(call BUDGET_MODE_RUNS,tile,$(BUDGET_TILE_VARS))
+	@$(call BUDGET_MODE_RUNS,top,$(BUDGET_TOP_VARS))
+	@$(call BUDGET_RUN,BUDGET_LEVEL=report) > $(BUDGET_WORK)/report.log 2>&1; \
 	  status=$$?; \
-	  grep -E '^(untimed|missed|PASS|FAIL) ' $(BUDGET_WORK)/top.log \
-	    || { echo "FAIL  tile budgets: no result, see $(BUDGET_WORK)/top.log"; tail -3 $(BUDGET_WORK)/top.log; exit 1; }; \
-	  grep '^tile_budgets: table' $(BUDGET_WORK)/top.log; \
+	  grep -E '^(untimed|missed|PASS|FAIL) ' $(BUDGET_WORK)/report.log \
+	    || { echo "FAIL  tile budgets: no result, see $(BUDGET_WORK)/report.log"; tail -3 $(BUDGET_WORK)/report.log; exit 1; }; \
+	  grep '^tile_budgets: table' $(BUDGET_WORK)/report.log; \
 	  exit $$status
