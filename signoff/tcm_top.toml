@@ -5,9 +5,14 @@ include  = "signoff/tcm_top.limits.toml"
 design   = "designs/tcm_top.json"
 patience = 4
 
+# The top's database. A partial run while working may name an earlier stage
+# with -D stage=6_groute; a whole run reads the final one.
+[vars]
+stage = "7_final"
+
 [files]
 synth = "build/tcm_top/1_synth.v"
-odb   = "build/tcm_top/7_final.odb"
+odb   = "build/tcm_top/$stage.odb"
 gds   = "build/tcm_top/7_final.gds"
 
 # ============================================================================
@@ -46,3 +51,49 @@ hold   = { scan_enable = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top's own chains are stitched by the flow after global placement"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+# Register transfers between apb_pclk and clk use a four-phase handshake
+# (doc/interface.rst section 4.3): the APB side holds the transfer word and raises
+# request; the core side sees it through a two-stage synchronizer, loads or
+# reads on capture and raises ack, which the APB side sees through its own.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.request", "u_apb_regs.ack"]
+reason = "handshake request into clk and acknowledge into apb_pclk, each through a two-stage tcm_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_north_reset_sync.stage[1]"]
+to     = ["u_apb_regs.u_core_up_sync.first"]
+reason = "the APB side sees the core out of reset through tcm_sync u_core_up_sync; synthesis merges the core reset synchronizer with the first two stages of the north one, so the core reset leaves stage[1] of the north one"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.transfer_commit", "u_apb_regs.transfer_select", "u_apb_regs.transfer_apply", "u_apb_regs.transfer_hash", "u_apb_regs.transfer_weights"]
+reason = "the transfer word is loaded with the request and held until the acknowledge returns; the core side reads it only on capture, which follows the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.core_read_data"]
+to     = ["u_apb_regs.read_data"]
+reason = "read data is held from capture until the handshake ends; the APB side loads it when the synchronized acknowledge is seen"
+
+# Both resets assert asynchronously and release through their own
+# synchronizers. In test mode the synchronizers are bypassed, which only the
+# functional mode leaves out.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_north_reset_sync.stage"]
+modes  = ["func"]
+reason = "core reset into its synchronizer (the north one, with which synthesis merges the core one)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_presetn"]
+to     = ["u_apb_reset_sync.stage"]
+modes  = ["func"]
+reason = "APB reset into its synchronizer"
