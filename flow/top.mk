@@ -138,7 +138,7 @@ top-check: top-place
 	  $(ROOT)/scripts/check_top_floorplan.py $(TOP_BUILD)/4_place.odb
 
 top-cts: top-place
-	$(call top_stage,cts,$(TOP_STAMP)/place $(TOP_SETUP) $(TOP_FLOW)/cts.tcl,\
+	$(call top_stage,cts,$(TOP_STAMP)/place $(TOP_SETUP) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_balance.tcl,\
 	  $(TOP_BUILD)/5_cts.odb,\
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_cts.log $(TOP_FLOW)/cts.tcl >/dev/null)
 

@@ -119,6 +119,31 @@ estimate_parasitics -placement
 set_false_path -setup -from [get_ports scan_enable]
 
 # ============================================================================
+# Register branches to one arrival
+# ============================================================================
+
+# Built alone, the tree clocked the gated registers about 130 ps after the
+# free ones, and the top's registers spread from 670 to 1,081 ps at the slow
+# corner (runs/top_route.rst). Each branch is brought to the gated
+# registers' mean, which a lift of one or two buffer stages can reach.
+source $::env(TOP_FLOW)/clock_balance.tcl
+set estimate {estimate_parasitics -placement}
+cb::spread built $estimate
+set target [cb::gated_mean]
+utl::info FLW 565 [format "Clock branches balanced to %.1f ps." $target]
+set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+foreach pass {1 2 3} {
+  cb::lift $target 25 1 $estimate
+  cb::delay $target 25 30 $delay_buffer $estimate
+  cb::spread "pass $pass" $estimate
+}
+
+# The port budgets count from the registers' mean arrival, which moved.
+read_sdc $::env(TOP_FLOW)/tcm_top.sdc
+set_false_path -setup -from [get_ports scan_enable]
+estimate_parasitics -placement
+
+# ============================================================================
 # Clock balance against the tiles
 # ============================================================================
 
