@@ -138,12 +138,12 @@ top-check: top-place
 	  $(ROOT)/scripts/check_top_floorplan.py $(TOP_BUILD)/4_place.odb
 
 top-cts: top-place
-	$(call top_stage,cts,$(TOP_STAMP)/place $(TOP_SETUP) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_balance.tcl,\
+	$(call top_stage,cts,$(TOP_STAMP)/place $(TOP_SETUP) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/flow_timing.tcl,\
 	  $(TOP_BUILD)/5_cts.odb,\
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_cts.log $(TOP_FLOW)/cts.tcl >/dev/null)
 
 top-groute: top-cts
-	$(call top_stage,groute,$(TOP_STAMP)/cts $(TOP_SETUP) $(TOP_FLOW)/groute.tcl,\
+	$(call top_stage,groute,$(TOP_STAMP)/cts $(TOP_SETUP) $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/flow_timing.tcl,\
 	  $(TOP_BUILD)/6_groute.odb,\
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_groute.log $(TOP_FLOW)/groute.tcl >/dev/null)
 
@@ -188,7 +188,7 @@ TOP_PICTURE = $(KLAYOUT) -zz -rd source=$(TOP_BUILD)/7_final.def \
 
 top-final: top-route
 	@test -f $(TILE_OUT)/7_final.gds || { echo "top final: no routed tile stream in $(TILE_OUT)"; exit 1; }
-	$(call top_stage,final,$(TOP_STAMP)/route $(TOP_SETUP) $(TOP_FLOW)/final.tcl \
+	$(call top_stage,final,$(TOP_STAMP)/route $(TOP_SETUP) $(TOP_FLOW)/final.tcl $(TOP_FLOW)/flow_timing.tcl \
 	  $(ROOT)/flow/tcm_tile/picture.py $(TILE_OUT)/7_final.gds,\
 	  $(TOP_BUILD)/7_final.gds,\
 	  rm -f $(TOP_BUILD)/7_final.gds && mkdir -p $(TOP_BUILD)/objects && \

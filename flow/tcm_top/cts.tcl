@@ -112,11 +112,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW)/tcm_top.sdc
 estimate_parasitics -placement
 
-# Sign-off holds scan_enable low in the functional mode and times it at the
-# 10 ns shift clock. The SDC's multicycle covers its paths to clk registers,
-# but on the apb_pclk registers the crossing's set_max_delay outranks it
-# (273 ps short), so its setup paths are not repaired here, as in the tile.
-set_false_path -setup -from [get_ports scan_enable]
+source $::env(TOP_FLOW)/flow_timing.tcl
 
 # ============================================================================
 # Register branches to one arrival
@@ -140,7 +136,7 @@ foreach pass {1 2 3} {
 
 # The port budgets count from the registers' mean arrival, which moved.
 read_sdc $::env(TOP_FLOW)/tcm_top.sdc
-set_false_path -setup -from [get_ports scan_enable]
+source $::env(TOP_FLOW)/flow_timing.tcl
 estimate_parasitics -placement
 
 # ============================================================================
@@ -300,14 +296,21 @@ report_clock_balance stdout
 # Timing repair
 # ============================================================================
 
-repair_timing -setup -setup_margin 0 -verbose
+# Bounded as at global route, to the worst tenth of the failing endpoints
+# and 1,500 iterations.
+repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 1500 -verbose
 
 # As in the tile, hold is repaired with 10 ps to spare for flat timing, and
 # the kit's delay cells, which the platform bars with the other xp cells,
-# are freed for this repair only.
+# are freed for this repair only. In run r3 the hold repair found about
+# 5,200 endpoints below the margin (mostly chain paths into SI pins and
+# input ports into the load and store, AXI and gather fronts; placement
+# estimates counted 3,316 below zero) and ran over 5,000 iterations with its
+# worst endpoint, a chain path into an SI pin of u_retire.vc_resp_data,
+# unchanged. It is bounded too; the rest goes to the later stages' repairs.
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 10 -max_iterations 2000 -verbose
 set_dont_use $delay_cells
 
 detailed_placement

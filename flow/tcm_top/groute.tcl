@@ -6,8 +6,8 @@ set input_db 5_cts.odb
 source $::env(TOP_FLOW)/setup.tcl
 set_propagated_clock [all_clocks]
 
-# Setup of scan_enable at the functional clock is not repaired (cts.tcl).
-set_false_path -setup -from [get_ports scan_enable]
+# The flow's own exceptions (flow_timing.tcl).
+source $::env(TOP_FLOW)/flow_timing.tcl
 
 # ============================================================================
 # Global route
