@@ -340,3 +340,21 @@ proc cb::spread {label estimate} {
     [lindex $arrivals [expr {$n * 19 / 20}]] [lindex $arrivals end]]
   return $mean
 }
+
+# The clock gates and buffers of the tree, from the clk port down.
+proc cb::tree_cells {} {
+  set block [ord::get_db_block]
+  set cells {}
+  set queue [list [[$block findBTerm clk] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [loads $net] {
+      set inst [$iterm getInst]
+      if {[is_buffer $inst] || [is_gate $inst]} {
+        lappend cells $inst
+        lappend queue [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  return $cells
+}

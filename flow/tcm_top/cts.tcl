@@ -296,6 +296,16 @@ report_clock_balance stdout
 # Timing repair
 # ============================================================================
 
+# In run r3 the setup repair swapped the tree's root buffer and one branch
+# of its trunk to SLVT, which clocked part of the die up to 70 ps earlier
+# after the branches had been balanced. The tree's buffers and clock gates
+# are kept as built from here on, in the later stages too.
+set tree_cells [cb::tree_cells]
+foreach inst $tree_cells {
+  $inst setDoNotTouch 1
+}
+utl::info FLW 566 "[llength $tree_cells] clock tree cells kept as built."
+
 # Bounded as at global route, to the worst tenth of the failing endpoints
 # and 1,500 iterations.
 repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 1500 -verbose
