@@ -29,4 +29,6 @@ top s2r                6f3e6b7   placed                 -0.062    -0.094    -0.0
 top s2w                21bca5a   placed, global route   -0.032    -0.032    -0.027    0         n/r    93822 (64%)      top_place.rst
 top cts (s2w)          21bca5a   clock tree             -0.089    -5.794    -0.100    n/r       n/r    94908 (65%)      top_route.rst
 top r2                 bd641a8   global route, repair   -0.265    -21.77    -0.105    0         n/r    n/r              top_route.rst
+top r2 detailed route  bd641a8   detailed, stopped      n/r       n/r       n/r       0         2939   n/r              top_route.rst
+top r3 cts, third      e355c40   clock tree             -0.095    -3.164    -0.182    n/r       n/r    94947 (65%)      top_route.rst
 =====================  ========  =====================  ========  ========  ========  ========  =====  ===============  ======================

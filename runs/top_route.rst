@@ -80,3 +80,118 @@ against the 70% of doc/bus_plan.rst (3,299 nets on 4,550 free tracks). Beside th
 
 The detailed route (``make top-route`` from 6_groute.odb) was started at the end of the session and had not finished
 when the session closed. The top has no detailed route, stream or sign-off run yet.
+
+4 Detailed route of r2
+======================
+
+The detailed route of r2 (``make top-route`` from 6_groute.odb of bd641a8, route.tcl of bd641a8, 8 threads) was
+started again from the saved global route. Its violations after each iteration were:
+
+.. code-block:: text
+
+   iteration   0      1      2      3      4      5      6      7      8      9     10
+   violations  37853  13642  14332  6222   5011   4423   4081   3983   3759   3257   2939
+
+The 0th iteration took 22 minutes and the next ones 11 to 26 minutes each; in the 5th only about 2.3 of the 8 threads
+were busy on average (cpu 24:51 in 10:50). The report of the
+5th iteration places 4,189 of its 4,423 violations, and that of the 10th 2,897 of 2,939, in one spot of the spine: x 80
+to 100 um, y 40 to 120 um, most of them between x 84 and 92 um and y 64 and 88 um, on M2 to M5 (shorts, end-of-line
+keep-outs and spacing). The rest of the die routed clean. The box of x 82 to 92 um and y 62 to 90 um holds 1,535
+cells with 200.6 um2 of cell area in 280 um2 (72%): the lane arbiters' AND-OR cells (OA222x2 174, OA22x2 181,
+OAI22x1 154), 182 HB4xp67 hold buffers from the repairs after the tree and the global route, and 94 BUFx12f/BUFx16f
+repeaters of long nets. It lies on the cross-section that the bus plan misses, the spine at the south band's top
+edge (72.5% of the tracks at y = 66.8 um, section 3): every lane write crosses it, from the landing FIFOs in the
+spine to the lane buffers in the south band, and the global route, with no overflow there, leaves the detailed router
+a pin-dense knot that it clears by about 10% an iteration.
+
+The later iterations took longer (24 minutes each for the 9th and 10th) while clearing about 10% each, and the run
+was stopped in its 11th iteration, 4 h 16 min after it began. The top has no detailed route yet. The cause is the
+floorplan of the lane write path, which section 7 lists among the open items.
+
+5 Clock branches brought to one arrival
+=======================================
+
+The spread of r2's tree was traced on 5_cts.odb (slow corner, placement estimates with the clock wires at M5): of the
+12,278 top registers, the 4,118 on free branches arrived at 627 to 919 ps (mean 701) and the 8,160 behind a clock
+gate at 776 to 1,081 ps (mean 829). The tree builder hangs each clock gate and a subtree of two buffer levels below
+a leaf of the register tree, so a gated register is clocked a gate and two buffers after a free one. A few branches
+came later still: the response registers of the retire unit (263 behind one gate, 1,075 to 1,081 ps) and the
+sorter's counters (48, about 1,015 ps), behind two extra repair buffers on the long way to the south-west corner.
+Building the tree with ``-balance_levels`` gave the same levels and arrivals within 40 ps.
+
+flow/tcm_top/clock_balance.tcl (commit 16e1298) brings the branches together after the tree is built. A head is a
+clock gate, or a buffer whose own net drives a register or a lane buffer, fed from the ungated tree. A late head is
+fed from a net higher up its own buffer chain that passes within 30 um of it; an early one gets BUFx4 buffers in front
+of it, one for each 30 ps it is early. No head is fed across a clock gate. cts.tcl runs three passes towards the mean
+arrival of the gated registers, then balances the tiles as before. Trials on the s2w placement, before any repair,
+settled the rules: feeding a late head from any nearby ungated net made the spread wider (95th percentile from
+858 to 947 ps), as did lifting a head along its chain to a net far from it (maximum from 1,048 to 1,314 ps), and a head
+moved in the same pass as the head above it was moved twice (the retire unit's response gate and its leaf buffer,
+by 137 and 220 ps). The kept version, on s2w before
+repair (figures of the slow corner, placement estimates):
+
+.. code-block:: text
+
+                      registers' clock arrival, ps            setup              hold
+                      min    5%     mean   95%    max         WNS      TNS       WNS      TNS
+   tree as built      629    668    774    858    1048        -194.1   -23575    -310.0   -215337
+   branches balanced  629    798    825    844    999         -220.7   -13181    -235.7   -110116
+
+Setup TNS and hold TNS fall by about half. The worst setup paths after balancing are register transfers from the
+AXI slave into the APB block's core side and the reset synchronizer's wide nets to the retire unit's slot gates, data
+paths that the repairs after the tree shorten. The remaining hold misses before repair (3,316 endpoints) are chain
+paths into SI pins (1,338), input ports into the load and store, AXI and gather fronts (1,122) and registers of the
+retire unit (480).
+
+The flow leaves scan_enable free, so the scan chain paths into SI pins were timed for setup at 1.111 ns, where
+sign-off times them only in shift, at 10 ns. flow/tcm_top/flow_timing.tcl (commit e355c40) takes their setup over
+nine core cycles, as the SDC does for scan_enable, and holds the flow's own exceptions in one file for the tree,
+global-route and final stages. Sign-off reads tcm_top.sdc alone. The same commit bounds the tree stage's repairs as
+at global route: setup to the worst tenth of the failing endpoints and 1,500 iterations, hold to 2,000 iterations.
+Unbounded, the hold repair of run r3 found about 5,200 endpoints below its margin of 10 ps and ran over 5,000
+iterations with its worst endpoint, a chain path into an SI pin of a response register of the retire unit, unchanged
+(-142 ps in the first attempt, -174 ps in the second). Both attempts were stopped there.
+
+6 Run r3: the tree with balanced branches
+=========================================
+
+Run r3 builds the tree of placement s2w again with the balance of section 5 (``make top-groute``, 8 threads). The
+first two attempts were stopped in the tree stage's hold repair, which was then unbounded (section 5). The third,
+with the flow of e355c40 (its comments aside), ended the stage in 2,962 s. Its passes brought the registers'
+arrivals to 629 to 999 ps with 90% of them between 798 and 844 ps, the same figures as the trial, and the tiles'
+middle register arrivals to within -43 and +38 ps of the south band's mean at the slow corner. The setup repair then
+found 231 failing endpoints and ended with RSZ-0062, and the hold repair with RSZ-0064 after its 2,000 iterations. The
+stage's report, on placement estimates:
+
+.. code-block:: text
+
+   Clock balance at the slow corner, late arrival of clk in ps
+                  count      min     mean      max
+     south band    4745    561.6    758.9    986.1
+     tile mid - mean: -85.7 -22.2 +63.9 +83.9 +40.4 +34.0 +46.0 +64.9 (u_tile_0 to u_tile_7)
+   worst slack max -95.3
+   tns max -3164.1
+   worst slack min -182.1
+
+The arrivals had moved after the balance. The setup repair had swapped eleven of the tree's buffers, the root
+``clkbuf_0_clk`` and a branch of the trunk down to ``clkbuf_6_12__f_clk``, and one of the balance's delay buffers to
+SLVT, which clocked that part of the die up to 70 ps earlier. Commit 6b329de sets dont-touch on every buffer and
+clock gate of the tree before the repairs, and the flag stays in the database for the later stages. The fourth
+attempt, with that flow, was started at the end of this record (section 7).
+
+7 Open
+======
+
+- The detailed route. Every lane write crosses the spine's bottom edge, from the landing FIFOs in the spine to the lane
+  arbiters and lane buffers in the south band, and that is where the bus plan misses (72.5%), where r2's detailed
+  route could not finish (section 4) and where the longest setup path runs (the landing FIFO to the lane buffer, 1,331
+  ps of data path in r2). The fix needs a new placement and is not chosen yet: the landing FIFOs back in the south
+  band, as the plan's stage 9 has them; or the lane writes registered in the south band, which takes one of the three
+  spare cycles of the latency bound; or, without either, a global-route adjustment over that spot, judged by a
+  detailed route.
+- The hold misses on chain paths into SI pins. The chains are stitched by location, not by clock branch, so
+  neighbours on a chain can sit on branches far apart in arrival.
+- The branches are balanced at the slow corner only; the registers on port paths are checked at every corner by
+  sign-off's clocks check.
+- Stream, whole sign-off run, flat timing, and scan shift and gate-level runs on the top's final netlists: none can
+  run before the detailed route.

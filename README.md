@@ -20,11 +20,15 @@ routed database of run f1, ends in SIGNOFF PASS with its figures recorded in run
 The top `tcm_top` is placed at full size on its designed floorplan (run s2w, runs/top_place.rst), with the units in
 the bands, the landing FIFOs in the spine below the keep-out, the stations next to their tiles and each tile chain
 between top flip-flops. The spine is 72 um wide instead of the plan's 48, because at 48 um its global route
-overflowed beside the keep-out. Placement s2w meets the placed target (WNS -0.032 ns). Its clock tree is built and
-its global route ends with no overflow (run r2, runs/top_route.rst), but the top's registers' clock arrivals spread
-over about 450 ps, and after the tree and global route setup misses by 265 ps and hold by 105 ps on estimated
-parasitics. The top has no detailed route, stream or sign-off run yet, and its open items stand in signoff/pending
-with their causes.
+overflowed beside the keep-out. Placement s2w meets the placed target (WNS -0.032 ns). Its first clock tree and
+global route (run r2) end with no overflow, but the detailed route of r2 was stopped after 10 iterations with 2,939
+violations, nearly all in one spot at the spine's bottom edge, where every lane write crosses into the south band
+(runs/top_route.rst section 4). The tree builder clocked gated registers about 130 ps after free ones; the clock
+stage now balances the branches (flow/tcm_top/clock_balance.tcl), which brings 90% of the top's registers within
+46 ps of each other on placement estimates, and keeps the tree as built through the repairs. Run r3, the tree with
+balanced branches, was still in progress at the last landing (runs/top_route.rst section 6). The top has no detailed
+route, stream or sign-off run yet, and its open items stand in signoff/pending with their causes. Its clock-domain
+crossings are listed in signoff/tcm_top.toml and pass `signoff run --only crossings` on r2's global-route database.
 
 The RTL is frozen at b55aa15. Later RTL changes need a reason from a report, a review or a failing test, and CI runs
 coverage and mutants on every landing.
@@ -49,10 +53,10 @@ coverage and mutants on every landing.
 | Channels between tiles | at most 12 um | 10.80 um widest | 21bca5a, run s2w, `make check-targets-top` | met |
 | Scan shift through every chain | every chain | tile: 4 of 4 chains; top on its placed netlist (run s2w, tiles as their final netlists): 40 of 40 chains and every scan flop on a chain | 3e639e8 (tile), 21bca5a (top), `scripts/scan_shift_sim.py` | tile met; top met on the placed netlist, not yet on a final one |
 | Four-state control outputs after reset | none unknown | tile 4 of 4; top 15 of 15 | 3e639e8 (tile), b55aa15 (top), `make check-xprop-*` | met |
-| Top setup and hold, every mode and corner (sign-off) | no negative slack | not routed in detail; the flow reads setup -0.265 ns and hold -0.105 ns after global route | bd641a8, run r2 (runs/top_route.rst) | open |
+| Top setup and hold, every mode and corner (sign-off) | no negative slack | not routed in detail. After the tree and global route of r2 the flow reads setup -0.265 ns and hold -0.105 ns; after the balanced tree of r3 (third attempt) setup -0.095 ns (TNS -3.16 ns) and hold -0.182 ns on placement estimates | bd641a8 run r2; e355c40 run r3 (runs/top_route.rst) | open |
 | Flat timing across both levels | closes in every mode | not run on extracted layouts | | open |
 | Static IR drop | 1% tile, 2% top, 3% total | tile 0.323% at 28.7 mW; top not routed | 1adced4, tile `signoff run` | tile met; top open |
-| DRC and LVS | clean | tile: drc and lvs pass; top not routed | 1adced4, tile `signoff run` | tile met; top open |
+| DRC and LVS | clean | tile: drc and lvs pass; top not routed (r2's detailed route stopped with 2,939 violations at the spine's bottom edge) | 1adced4, tile `signoff run`; bd641a8, run r2 | tile met; top open |
 | Spine cross-sections | below 70% of tracks | 72.5% at the south band's top edge in the spine; 65.4% beside the keep-out; at most 64% elsewhere | bd641a8, run r2 global route, `make bus-plan` (doc/bus_plan.rst) | missed at one cross-section |
 
 ## Tools
