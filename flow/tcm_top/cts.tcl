@@ -298,13 +298,18 @@ report_clock_balance stdout
 
 # In run r3 the setup repair swapped the tree's root buffer and one branch
 # of its trunk to SLVT, which clocked part of the die up to 70 ps earlier
-# after the branches had been balanced. The tree's buffers and clock gates
-# are kept as built from here on, in the later stages too.
-set tree_cells [cb::tree_cells]
-foreach inst $tree_cells {
-  $inst setDoNotTouch 1
+# after the branches had been balanced. The tree's buffers are kept as built
+# from here on, in the later stages too. The clock gates stay free: with
+# them untouchable too, the hold repair stopped with RSZ-3009 on a path into
+# a gate's enable, and no gate had been swapped.
+set tree_buffers {}
+foreach inst [cb::tree_cells] {
+  if {[cb::is_buffer $inst]} {
+    $inst setDoNotTouch 1
+    lappend tree_buffers $inst
+  }
 }
-utl::info FLW 566 "[llength $tree_cells] clock tree cells kept as built."
+utl::info FLW 566 "[llength $tree_buffers] clock tree buffers kept as built."
 
 # Bounded as at global route, to the worst tenth of the failing endpoints
 # and 1,500 iterations.
