@@ -177,7 +177,10 @@ The arrivals had moved after the balance. The setup repair had swapped eleven of
 ``clkbuf_0_clk`` and a branch of the trunk down to ``clkbuf_6_12__f_clk``, and one of the balance's delay buffers to
 SLVT, which clocked that part of the die up to 70 ps earlier. Commit 6b329de sets dont-touch on every buffer and
 clock gate of the tree before the repairs, and the flag stays in the database for the later stages. The fourth
-attempt, with that flow, was started at the end of this record (section 7).
+attempt, with that flow, stopped in its hold repair with RSZ-3009: insert_buffer found no load to buffer on a path
+into a clock gate's enable, since the gate could not be touched. The third attempt had swapped no gate, so commit
+09cd668 keeps only the tree's 3,690 buffers as built. The fifth attempt, with that flow, was started at this landing
+and had not ended the tree stage when it was recorded.
 
 7 Open
 ======

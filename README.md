@@ -25,8 +25,8 @@ global route (run r2) end with no overflow, but the detailed route of r2 was sto
 violations, nearly all in one spot at the spine's bottom edge, where every lane write crosses into the south band
 (runs/top_route.rst section 4). The tree builder clocked gated registers about 130 ps after free ones; the clock
 stage now balances the branches (flow/tcm_top/clock_balance.tcl), which brings 90% of the top's registers within
-46 ps of each other on placement estimates, and keeps the tree as built through the repairs. Run r3, the tree with
-balanced branches, was still in progress at the last landing (runs/top_route.rst section 6). The top has no detailed
+46 ps of each other on placement estimates, and keeps the tree's buffers as built through the repairs. Run r3, the tree with
+balanced branches, had not ended its fifth attempt at this landing (runs/top_route.rst section 6). The top has no detailed
 route, stream or sign-off run yet, and its open items stand in signoff/pending with their causes. Its clock-domain
 crossings are listed in signoff/tcm_top.toml and pass `signoff run --only crossings` on r2's global-route database.
 
