@@ -93,8 +93,7 @@ started again from the saved global route. Its violations after each iteration w
    violations  37853  13642  14332  6222   5011   4423   4081   3983   3759   3257   2939
 
 The 0th iteration took 22 minutes and the next ones 11 to 26 minutes each; in the 5th only about 2.3 of the 8 threads
-were busy on average (cpu 24:51 in 10:50). The report of the
-5th iteration places 4,189 of its 4,423 violations, and that of the 10th 2,897 of 2,939, in one spot of the spine: x 80
+were busy on average (cpu 24:51 in 10:50). The report of the 5th iteration places 4,189 of its 4,423 violations, and that of the 10th 2,897 of 2,939, in one spot of the spine: x 80
 to 100 um, y 40 to 120 um, most of them between x 84 and 92 um and y 64 and 88 um, on M2 to M5 (shorts, end-of-line
 keep-outs and spacing). The rest of the die routed clean. The box of x 82 to 92 um and y 62 to 90 um holds 1,535
 cells with 200.6 um2 of cell area in 280 um2 (72%): the lane arbiters' AND-OR cells (OA222x2 174, OA22x2 181,
@@ -127,8 +126,7 @@ arrival of the gated registers, then balances the tiles as before. Trials on the
 settled the rules: feeding a late head from any nearby ungated net made the spread wider (95th percentile from
 858 to 947 ps), as did lifting a head along its chain to a net far from it (maximum from 1,048 to 1,314 ps), and a head
 moved in the same pass as the head above it was moved twice (the retire unit's response gate and its leaf buffer,
-by 137 and 220 ps). The kept version, on s2w before
-repair (figures of the slow corner, placement estimates):
+by 137 and 220 ps). The kept version, on s2w before repair (figures of the slow corner, placement estimates):
 
 .. code-block:: text
 
@@ -160,8 +158,8 @@ first two attempts were stopped in the tree stage's hold repair, which was then 
 with the flow of e355c40 (its comments aside), ended the stage in 2,962 s. Its passes brought the registers'
 arrivals to 629 to 999 ps with 90% of them between 798 and 844 ps, the same figures as the trial, and the tiles'
 middle register arrivals to within -43 and +38 ps of the south band's mean at the slow corner. The setup repair then
-found 231 failing endpoints and ended with RSZ-0062, and the hold repair with RSZ-0064 after its 2,000 iterations. The
-stage's report, on placement estimates:
+found 231 failing endpoints and ended with RSZ-0062, and the hold repair ended with RSZ-0064. The stage's report,
+on placement estimates:
 
 .. code-block:: text
 
