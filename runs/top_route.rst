@@ -145,7 +145,8 @@ The flow leaves scan_enable free, so the scan chain paths into SI pins were time
 sign-off times them only in shift, at 10 ns. flow/tcm_top/flow_timing.tcl (commit e355c40) takes their setup over
 nine core cycles, as the SDC does for scan_enable, and holds the flow's own exceptions in one file for the tree,
 global-route and final stages. Sign-off reads tcm_top.sdc alone. The same commit bounds the tree stage's repairs as
-at global route: setup to the worst tenth of the failing endpoints and 1,500 iterations, hold to 2,000 iterations.
+at global route: setup to the worst tenth of the failing endpoints and 1,500 iterations, and hold with
+``-max_iterations 2000``, which did not bound it (below).
 Unbounded, the hold repair of run r3 found about 5,200 endpoints below its margin of 10 ps and ran over 5,000
 iterations with its worst endpoint, a chain path into an SI pin of a response register of the retire unit, unchanged
 (-142 ps in the first attempt, -174 ps in the second). Both attempts were stopped there.
@@ -158,7 +159,9 @@ first two attempts were stopped in the tree stage's hold repair, which was then 
 with the flow of e355c40 (its comments aside), ended the stage in 2,962 s. Its passes brought the registers'
 arrivals to 629 to 999 ps with 90% of them between 798 and 844 ps, the same figures as the trial, and the tiles'
 middle register arrivals to within -43 and +38 ps of the south band's mean at the slow corner. The setup repair then
-found 231 failing endpoints and ended with RSZ-0062, and the hold repair ended with RSZ-0064. The stage's report,
+found 231 failing endpoints and ended with RSZ-0062. The hold repair ended by itself with RSZ-0064, after 5,190
+iterations by its own count: its ``-max_iterations 2000`` did not stop it, so the first two attempts, stopped at
+over 5,000, may have been close to their end too. The stage's report,
 on placement estimates:
 
 .. code-block:: text
