@@ -77,17 +77,17 @@ proc cb::loads {net} {
   return $loads
 }
 
-# The nets reached from the clk port through buffers alone.
-proc cb::ungated_nets {} {
-  set block [ord::get_db_block]
+# The nets reached from a net through buffers, and through clock gates too
+# if gates is 1, the net itself first.
+proc cb::walk {net gates} {
   set nets {}
-  set queue [list [[$block findBTerm clk] getNet]]
+  set queue [list $net]
   while {[llength $queue]} {
     set queue [lassign $queue net]
     lappend nets $net
     foreach iterm [loads $net] {
       set inst [$iterm getInst]
-      if {[is_buffer $inst]} {
+      if {[is_buffer $inst] || ($gates && [is_gate $inst])} {
         lappend queue [[$inst getFirstOutput] getNet]
       }
     }
@@ -95,21 +95,18 @@ proc cb::ungated_nets {} {
   return $nets
 }
 
+proc cb::clock_net {} {
+  return [[[ord::get_db_block] findBTerm clk] getNet]
+}
+
+# The nets reached from the clk port through buffers alone.
+proc cb::ungated_nets {} {
+  return [walk [clock_net] 0]
+}
+
 # The nets below a tree cell, through buffers and clock gates.
 proc cb::below {inst} {
-  set nets {}
-  set queue [list [[$inst getFirstOutput] getNet]]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    lappend nets $net
-    foreach iterm [loads $net] {
-      set load [$iterm getInst]
-      if {[is_buffer $load] || [is_gate $load]} {
-        lappend queue [[$load getFirstOutput] getNet]
-      }
-    }
-  }
-  return $nets
+  return [walk [[$inst getFirstOutput] getNet] 1]
 }
 
 # The clock pins of the registers and lane buffers below a head, through
@@ -341,20 +338,8 @@ proc cb::spread {label estimate} {
   return $mean
 }
 
-# The clock gates and buffers of the tree, from the clk port down.
+# The clock gates and buffers of the tree, from the clk port down: the
+# drivers of every net below the port's.
 proc cb::tree_cells {} {
-  set block [ord::get_db_block]
-  set cells {}
-  set queue [list [[$block findBTerm clk] getNet]]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    foreach iterm [loads $net] {
-      set inst [$iterm getInst]
-      if {[is_buffer $inst] || [is_gate $inst]} {
-        lappend cells $inst
-        lappend queue [[$inst getFirstOutput] getNet]
-      }
-    }
-  }
-  return $cells
+  return [lmap net [lrange [walk [clock_net] 1] 1 end] {[$net getFirstOutput] getInst}]
 }
