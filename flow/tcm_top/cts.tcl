@@ -322,7 +322,8 @@ repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 1500 -verbos
 # input ports into the load and store, AXI and gather fronts; placement
 # estimates counted 3,316 below zero) and ran over 5,000 iterations with its
 # worst endpoint, a chain path into an SI pin of u_retire.vc_resp_data,
-# unchanged. It is bounded too; the rest goes to the later stages' repairs.
+# unchanged. The limit below did not stop it in the third attempt, which ran
+# 5,190 iterations by the repair's own count and ended with RSZ-0064.
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10 -max_iterations 2000 -verbose
