@@ -147,9 +147,14 @@ top-groute: top-cts
 	  $(TOP_BUILD)/6_groute.odb,\
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_groute.log $(TOP_FLOW)/groute.tcl >/dev/null)
 
+# A first pass may bound the router and keep its violations:
+# make top-final TOP_ROUTE_END_ITER=5 TOP_ROUTE_KEEP_DRC=1
+TOP_ROUTE_END_ITER ?=
+TOP_ROUTE_KEEP_DRC ?= 0
 top-route: top-groute
 	$(call top_stage,route,$(TOP_STAMP)/groute $(TOP_SETUP) $(TOP_FLOW)/route.tcl,\
 	  $(TOP_BUILD)/6_route.odb,\
+	  export TOP_ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) TOP_ROUTE_KEEP_DRC=$(TOP_ROUTE_KEEP_DRC) && \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_route.log $(TOP_FLOW)/route.tcl >/dev/null)
 
 # ============================================================================

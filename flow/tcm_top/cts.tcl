@@ -326,6 +326,41 @@ repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 1500 -verbos
 # 5,190 iterations by the repair's own count and ended with RSZ-0064.
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
+
+# A chain hop shares its net with the flip-flop's functional loads, and in
+# r3 the hold repair buffered such nets at their driver: the landing FIFO
+# bit u_return.g_landing[14].data_q[30] reached the lane buffers through
+# two HB4 cells put there for the SI pin of the next flip-flop, and missed
+# setup by 299 ps at global route. Each SI pin that misses the hold margin
+# on a shared net first gets a delay cell of its own beside it, so that the
+# repair finds the hop alone on its net.
+set hop_master HB1xp67_ASAP7_75t_R
+set hop_pins {}
+foreach inst [$block getInsts] {
+  set si [$inst findITerm SI]
+  if {$si eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [$si getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] <= 2} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/SI]
+  if {[get_property $pin slack_min] < 10} {
+    lassign [$si getAvgXY] - x y
+    lappend hop_pins [list $pin [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+}
+set hops 0
+foreach entry $hop_pins {
+  lassign $entry pin x y
+  insert_buffer -buffer_cell $hop_master -load_pins $pin -location [list $x $y] \
+    -buffer_name scan_hop_$hops -net_name scan_hop_net_$hops
+  incr hops
+}
+utl::info FLW 567 "$hops chain hops below the hold margin moved to nets of their own."
+estimate_parasitics -placement
+
 repair_timing -hold -hold_margin 10 -max_iterations 2000 -verbose
 set_dont_use $delay_cells
 

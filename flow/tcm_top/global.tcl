@@ -69,7 +69,31 @@ utl::info FLW 523 [format "Placement density %.2f." $density]
 # the long spine nets and had not converged. With the stations held and the
 # bands fenced, placement is driven by wire length, and timing is repaired
 # once the fences are gone.
+#
+# Every lane buffer is written through a 16-to-1 selection from the landing
+# FIFOs' heads, and the placer put all eight selections where the landing
+# region meets the south band at the spine's west edge, towards the lane
+# buffers. With the repair and hold buffers of the later stages that spot
+# reached 70% and the detailed route of r2 left 2,897 of its 2,939
+# violations in 8 x 24 um of it (runs/top_route.rst section 4). A screen
+# over that corner, 20 um of the spine's width from its west edge and from
+# 12 um below the south band's top to 28 um above it, lets the placer fill
+# it to 35% only; in a trial placement its 8 um bins held 10 to 28% after
+# global placement, against 37 to 53% without it. The screen is a partial
+# blockage, which the detailed placer would take as a hard one, so it goes
+# with the fences.
+lassign [spine_geometry $block] screen_x0 - screen_y -
+set screen_x0 [ord::dbu_to_microns $screen_x0]
+set screen_y  [ord::dbu_to_microns $screen_y]
+create_blockage -region [list $screen_x0 [expr {$screen_y - 12}] \
+                                [expr {$screen_x0 + 20}] [expr {$screen_y + 28}]] \
+                -max_density 35
 global_placement -density $density
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 release_stations $block
 
 # ============================================================================
