@@ -31,4 +31,6 @@ top cts (s2w)          21bca5a   clock tree             -0.089    -5.794    -0.1
 top r2                 bd641a8   global route, repair   -0.265    -21.77    -0.105    0         n/r    n/r              top_route.rst
 top r2 detailed route  bd641a8   detailed, stopped      n/r       n/r       n/r       0         2939   n/r              top_route.rst
 top r3 cts, third      e355c40   clock tree             -0.095    -3.164    -0.182    n/r       n/r    94947 (65%)      top_route.rst
+top r3 cts, fifth      09cd668   clock tree             -0.063    -1.559    -0.154    n/r       n/r    94931 (65%)      top_route.rst
+top r3                 09cd668   global route, repair   -0.299    -9.541    -0.044    0         n/r    n/r              top_route.rst
 =====================  ========  =====================  ========  ========  ========  ========  =====  ===============  ======================

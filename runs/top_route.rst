@@ -180,8 +180,28 @@ SLVT, which clocked that part of the die up to 70 ps earlier. Commit 6b329de set
 clock gate of the tree before the repairs, and the flag stays in the database for the later stages. The fourth
 attempt, with that flow, stopped in its hold repair with RSZ-3009: insert_buffer found no load to buffer on a path
 into a clock gate's enable, since the gate could not be touched. The third attempt had swapped no gate, so commit
-09cd668 keeps only the tree's 3,690 buffers as built. The fifth attempt, with that flow, was started at this landing
-and had not ended the tree stage when it was recorded.
+09cd668 keeps only the tree's 3,690 buffers as built. The fifth attempt, with that flow, ended the tree stage in
+3,858 s, and the balance held through the repairs (build folder of its own, ``reports/5_cts.rpt``):
+
+.. code-block:: text
+
+   Clock balance at the slow corner, late arrival of clk in ps
+                  count      min     mean      max
+     south band    4745    634.1    836.3   1013.4
+     tile mid - mean: -47.3 -27.0 +13.8 +33.8 -9.7 -16.1 -4.1 +14.8 (u_tile_0 to u_tile_7)
+   worst slack max -63.1
+   tns max -1559.4
+   worst slack min -154.0
+
+Its global route (``reports/6_global_route.rpt``, flow of 09cd668) ended with no overflow, 1,627,843 um of wire and
+the fullest layer M3 at 43.15%. The bounded repairs that follow left setup at -299.0 ps (TNS -9.54 ns, 711 failing
+endpoints before the setup repair) and hold at -44.0 ps (167 hold buffers added, RSZ-0064). The worst setup path runs
+from the landing FIFO bit ``u_return.g_landing[14].data_q[30]`` to the lane buffer of lane 1, and 560 ps of it are two
+HB4xp67 hold buffers. The tree stage's hold repair had put them on that flip-flop's output net for the SI pin of the
+next flip-flop on the chain, so that the lane buffers' write data waits behind them as well; the second drives 25 um
+of wire. Of the 1,492 cells in the spot of section 4 (x 82 to 92, y 62 to 90 um), most lie on the paths from the
+sixteen landing FIFOs to the lane buffers' write ports: the eight lanes' 16-to-1 selections with their repair and
+hold buffers, and repeaters of the sorter's nets to two gather stations.
 
 7 Open
 ======
