@@ -73,7 +73,7 @@ endef
 # Stages
 # ============================================================================
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-global top-place top-picture top-check top-cts top-groute top-route top-final
+.PHONY: top-views top-synth top-floorplan top-pdn top-global top-place top-picture top-check top-cts top-groute top-route top-final top-zoom
 
 # One session per corner, each from the tile's SDC without its driving cell.
 TOP_VIEW_RUN = TILE_DB=$(TOP_TILE_DB) TILE_SDC=$(ROOT)/flow/tcm_tile/tcm_tile.sdc \
@@ -190,6 +190,14 @@ TOP_STREAM = $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
 TOP_PICTURE = $(KLAYOUT) -zz -rd source=$(TOP_BUILD)/7_final.def \
                 -rd target=$(TOP_BUILD)/tcm_top_route.png -rd width=400 -rd height=1200 \
                 -rd lefs='$(TOP_LEFS)' -r $(ROOT)/flow/tcm_tile/picture.py >$(TOP_BUILD)/logs/7_picture.log 2>&1
+
+# A window of the routed top at full detail, in um:
+# make top-zoom TOP_ZOOM_WINDOW='60 40 130 110'
+TOP_ZOOM_WINDOW ?= 60 40 130 110
+top-zoom:
+	$(KLAYOUT) -zz -rd source=$(TOP_BUILD)/7_final.def -rd target=$(TOP_BUILD)/tcm_top_zoom.png \
+	  -rd width=800 -rd height=800 -rd window='$(TOP_ZOOM_WINDOW)' \
+	  -rd lefs='$(TOP_LEFS)' -r $(TOP_FLOW)/zoom_picture.py >$(TOP_BUILD)/logs/7_zoom.log 2>&1
 
 top-final: top-route
 	@test -f $(TILE_OUT)/7_final.gds || { echo "top final: no routed tile stream in $(TILE_OUT)"; exit 1; }

@@ -10,7 +10,9 @@ jobs=${SIGNOFF_JOBS:-8}
 
 # layouts
 step tile-layout make tile-views
-step top-layout make top-final
+# The top's route goes on to the final stage with any violations it leaves,
+# so that every check runs; sign-off's drc judges them.
+step top-layout make top-final TOP_ROUTE_KEEP_DRC=1
 
 # sign-off of each level
 step tile-signoff signoff run signoff/tcm_tile.toml -j "$jobs"

@@ -48,9 +48,32 @@ model = ["tb/models/fakeregfile_32x46.v"]
 # ============================================================================
 [[inserted]]
 hold   = { scan_enable = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
 stage  = "layout"
-reason = "the top's own chains are stitched by the flow after global placement"
+reason = "the top's own chains are stitched by the flow after global placement, and each tile's chains are rewired from the top's scan_in ports to the top's flip-flops between which they stand"
+
+# ============================================================================
+# Structure
+# ============================================================================
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers OKAY (0) or SLVERR (2) only, so bit 0 of BRESP and RRESP is 0 (doc/interface.rst section 1.3)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the widest register field ends at bit 26 (HASH0) and reserved bits are ignored on write (doc/interface.rst section 4.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]"]
+reason = "A[2:0] select no word: every beat moves whole 64-bit words (doc/interface.rst section 3.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["vc_gather_index[14]", "vc_gather_index[15]", "vc_gather_index[30]", "vc_gather_index[31]", "vc_gather_index[46]", "vc_gather_index[47]", "vc_gather_index[62]", "vc_gather_index[63]", "vc_gather_index[78]", "vc_gather_index[79]", "vc_gather_index[94]", "vc_gather_index[95]", "vc_gather_index[110]", "vc_gather_index[111]", "vc_gather_index[126]", "vc_gather_index[127]"]
+reason = "a lane reads sample (base + index) mod 16384, so the top two bits of each 16-bit index drop out (doc/interface.rst section 2.3)"
 
 # ============================================================================
 # Crossings

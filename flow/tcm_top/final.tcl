@@ -22,6 +22,18 @@ foreach flavour {R L SL} {
 filler_placement $fill_cells
 check_placement -verbose
 
+# global_connect passes over dont-touch instances, and the tree stage keeps
+# its clock buffers dont-touch through the repairs (cts.tcl): in r3's first
+# final database 7,380 supply pins of 3,690 tree buffers were on no net,
+# which sign-off's grid check found. Nothing is repaired from here on.
+set kept 0
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    incr kept
+  }
+}
+utl::info FLW 568 "$kept dont-touch instances released before the supply connection."
 global_connect
 
 # ============================================================================
