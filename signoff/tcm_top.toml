@@ -48,9 +48,9 @@ model = ["tb/models/fakeregfile_32x46.v"]
 # ============================================================================
 [[inserted]]
 hold   = { scan_enable = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the top's own chains are stitched by the flow after global placement, and each tile's chains are rewired from the top's scan_in ports to the top's flip-flops between which they stand"
+reason = "the top's own chains are stitched by the flow after global placement"
 
 # ============================================================================
 # Structure
