@@ -33,4 +33,11 @@ top r2 detailed route  bd641a8   detailed, stopped      n/r       n/r       n/r 
 top r3 cts, third      e355c40   clock tree             -0.095    -3.164    -0.182    n/r       n/r    94947 (65%)      top_route.rst
 top r3 cts, fifth      09cd668   clock tree             -0.063    -1.559    -0.154    n/r       n/r    94931 (65%)      top_route.rst
 top r3                 09cd668   global route, repair   -0.299    -9.541    -0.044    0         n/r    n/r              top_route.rst
+top r3 detailed route  976d081   detailed, bounded      n/r       n/r       n/r       0         3585   95099 (65%)      top_route.rst
+top r3 final           976d081   final, extracted       -0.533    -50.01    -0.046    0         3585   n/r              top_route.rst
+top r3 sign-off        77e42bf   whole signoff run      -0.533    -48.19    -0.046    0         3585   n/r              top_route.rst
+top r4 placement       976d081   placed                 -0.147    -0.405    -0.027    n/r       n/r    93834 (64%)      top_route.rst
+top r4 cts             976d081   clock tree             -0.301    -25.50    -0.053    n/r       n/r    94916 (65%)      top_route.rst
+top r4                 976d081   global route, repair   -0.117    -3.726    -0.027    0         n/r    n/r              top_route.rst
+top r4 detailed route  976d081   routed                 n/r       n/r       n/r       0         0      95007 (65%)      top_route.rst
 =====================  ========  =====================  ========  ========  ========  ========  =====  ===============  ======================

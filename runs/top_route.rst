@@ -203,19 +203,161 @@ of wire. Of the 1,492 cells in the spot of section 4 (x 82 to 92, y 62 to 90 um)
 sixteen landing FIFOs to the lane buffers' write ports: the eight lanes' 16-to-1 selections with their repair and
 hold buffers, and repeaters of the sorter's nets to two gather stations.
 
-7 Open
+7 Run r3: a bounded detailed route, the stream and the first whole sign-off
+===========================================================================
+
+The detailed route of r3 ran on r3's global-route database with route.tcl of 976d081, bounded to iterations 0 to 6
+(``TOP_ROUTE_END_ITER=6``, ``TOP_ROUTE_KEEP_DRC=1``, 8 threads), so that the final stage, the stream and a whole
+``signoff run`` could follow however many violations it left. It took 2 h 15 min:
+
+.. code-block:: text
+
+   iteration    0       1       2      3      4      5      6
+   violations   36103   13131   13124  5687   4636   3978   3585
+   [WARNING FLW-0542] Detailed route left 3585 violations; kept (TOP_ROUTE_KEEP_DRC=1).
+
+3,482 of the 3,585 lie in x 80 to 96, y 56 to 96 um, the spot of section 4 (end-of-line keep-out 1,660, shorts 936,
+end-of-line spacing 380, metal spacing 339, cut spacing 229, cut shorts 40, corner spacing 1). The final stage of
+final.tcl (fill, DEF, netlist, the flow's extraction) read setup -533.4 ps (TNS -50.0 ns) and hold -46.3 ps (TNS
+-1.54 ns): the detours and shorts in that spot lengthen the lane-write paths. The stream (def2stream, with the
+routed tile's stream and the kit's cells; the lane buffers and the tile's fakerams have no layout and stay empty
+cells) reported no orphan cell. The whole picture of the die at this size shows the cell outlines only, so
+``make top-zoom`` draws the spine's bottom and the south band's top at full detail
+(runs/tcm_top_r3_zoom.png):
+
+.. image:: tcm_top_r3_zoom.png
+
+The whole ``signoff run signoff/tcm_top.toml -j 6 --record`` on r3's final database (flow of 976d081, configuration
+of 77e42bf, signoff 1.6d, from a checkout whose build folder held r3) had not printed its verdict when this record
+was written: after 10,253 s every check but routing, levels and the record had reported, and the routing check was
+still running. With the misses below it cannot end in a pass. Its figures reach runs/signoff.csv (``--record``)
+only when it ends. Per check, from its log:
+
+.. code-block:: text
+
+   PASS  lock, size, design, bench (15 of 15), coverage (3 of 3), crossings (8 of 8), mutants (2 of 2)
+   FAIL  gatesim 22 of 23, placement 4 of 5, parasitics 3 of 4, corners 11 of 12, power 4 of 5, antenna 0 of 1:
+         each fails only on its pending row, under which nothing failed any more (rows now removed)
+   OPEN  structure    2 constant outputs (axi_bresp[0], axi_rresp[0]) and 27 unread inputs not listed
+   OPEN  equiv        32 of 3864 macro inputs differ from the synthesised netlist: u_tile_*/scan_in
+   OPEN  rtl          13 of 446 outputs, 7242 of 12014 registers, 237 of 3864 macro inputs differ from the RTL
+   OPEN  lvs          83 shorts
+   OPEN  grid         7380 supply pins are on no net of their kind: clkbuf_leaf_0_clk/VDD ...
+   OPEN  ir           the current of 3690 tree buffers cannot be counted (the same pins)
+   OPEN  electrical   slew 559 pins over at SS (worst 1.991 ns on _69527_/A1); capacitance hold8611/Y 42.32 fF
+   OPEN  slack        setup/func/SS -0.53345 ns, 805 of 28379 endpoints; hold/func/FF -0.046323 ns, 162 endpoints
+   OPEN  clocks       port skew 0.2438 ns at SS, 330 of 2131 port registers over 0.05555; slew 223 ps on 3 pins
+   FAIL  exceptions 3 of 4, constrained 19 of 20, sdc 23 of 24, macros 11 of 12: only their stale pending rows
+   OPEN  drc          3 of 14 items passed (308 of 1,536 windows): M6.W.2 1011, V7.M7.EN.1 203, M4.S.2 170,
+                      M5.S.2 64, V4.S 41, M7.S.2 12, V6.S 7, M4.S.1 6, V5.S 6, M4.AUX.3 4, M6.S.2 4 markers
+
+- Structure: bit 0 of both AXI responses is 0 because the slave answers OKAY or SLVERR only, and the unread inputs
+  are apb_pwdata[31:27], axi_araddr[2:0], axi_awaddr[2:0] and the top two bits of each gather index, each as
+  doc/interface.rst specifies. signoff/tcm_top.toml lists them under [[allow]] (7ec059a); a run of ``--only
+  structure`` on the same netlist then passes all its items but the stale pending row.
+- Grid and IR: the tree stage keeps the clock buffers dont-touch through the repairs, and global_connect passes
+  over dont-touch instances. final.tcl now releases them before it connects the supplies (7ec059a). On a final
+  database written that way from the same route, ``--only grid`` passes all seven of its items.
+- Equiv: the flow rewires each tile's chains from the top's scan_in ports to the top's flip-flops between which the
+  tile stands. [[inserted]] ports take the top's ports only: an entry ``u_tile_*/scan_in*`` stopped the check with
+  "matches no port of the final netlist", so the 32 pins stay a pending row ('tool:'), and the scan shift
+  simulation of the final netlists stands in for them. ``make check-scan-top`` on r3's final netlists (tiles
+  as their final netlists) passes 41 of 41: each of the 40 chains shifts its pattern through, and all 44,806 scan
+  flip-flops are on a chain (1,556 s).
+- RTL: 574 registers of the RTL and 472 of the netlist found no partner (for example the RTL's ``cfg_hash`` against
+  ``u_apb_regs.cfg_hash[0]``, and the top bits of credit counters that synthesis drops). The synthesized and final
+  netlists agree (equiv), and bench and gatesim pass on both; the differences were not traced further.
+- Electrical: the slew misses are on the test_mode net, which the flow's repairs leave alone while its SDC holds
+  test_mode by case analysis, and the capacitance miss is the hold buffer of section 6 that drives 25 um of wire.
+- Slack: the setup miss is the landing FIFO to lane buffer path of section 6, lengthened by the route's detours in
+  the crowded corner; the hold misses are chain paths into SI pins.
+
+``make flat-timing`` (scripts/flat_timing.tcl, in sta: both levels' final netlists from the whole runs, the top's
+SPEF and each tile copy's by ``-path``, sign-off's parasitics) on r3 and the tile's run f1:
+
+.. code-block:: text
+
+   boundary  setup WNS   -105.1 ps  hold WNS     21.3 ps
+   FAIL  flat func  slow  setup WNS   -533.4 ps  TNS   -48086.9 ps  hold WNS    -43.2 ps  TNS     -271.1 ps
+   boundary  setup WNS    235.7 ps  hold WNS      5.5 ps
+   FAIL  flat func  fast  setup WNS    106.4 ps  TNS        0.0 ps  hold WNS    -46.3 ps  TNS    -1589.1 ps
+   boundary  setup WNS   4238.1 ps  hold WNS     21.3 ps
+   FAIL  flat shift slow  setup WNS     -5.6 ps  TNS       -8.4 ps  hold WNS    -43.2 ps  TNS     -271.1 ps
+   boundary  setup WNS   4876.5 ps  hold WNS      5.5 ps
+   FAIL  flat shift fast  setup WNS    445.4 ps  TNS        0.0 ps  hold WNS    -46.3 ps  TNS    -1589.1 ps
+   flat timing: 4 of 4 runs failed
+
+All four runs fail. Flat timing agrees with the top's own run, which reads the tiles' timing views: setup -533.4 ps
+at the slow corner in the functional mode (-533.45 in the run), -5.6 ps in shift mode (the same APB path as the
+run's -5.65), and hold -46.3 ps at the fast corner. The paths that cross a tile's edge ("boundary") miss setup by
+105.1 ps at the slow corner in the functional mode and meet hold by 5.5 ps or more; the tiles' views thus hide
+nothing that this run shows at the top. Flat timing on r4 waits for r4's whole run, whose parasitics it reads.
+
+8 Run r4: a screen over the lane-write corner and chain hops on nets of their own
+=================================================================================
+
+Section 6 traced both of r3's problems to the paths from the landing FIFOs to the lane buffers: the eight lanes'
+16-to-1 selections all stood in one corner, and hold buffers for the chain's SI pins sat on the same nets. Commit
+976d081 answers both, and run r4 (``make top-route TOP_ROUTE_KEEP_DRC=1`` in the main build, from placement on):
+
+- global.tcl puts a partial blockage of 35% over the spine's bottom west corner (20 um of the spine's width, from 12
+  um below the south band's top to 28 um above it) for the global placement only.
+- cts.tcl gives each SI pin below the hold margin, on a net that also feeds functional loads, an HB1xp67 of its own
+  before the hold repair: 3,102 such chain hops.
+
+.. code-block:: text
+
+   stage          setup WNS   TNS        hold WNS   notes
+   placement      -147.1 ps   -0.41 ns   -26.7 ps   4 failing endpoints; 93,834 um2 (64%)
+   clock tree     -300.7 ps   -25.5 ns   -52.6 ps   2,913 hold buffers; 94,916 um2 (65%)
+   global route   -116.9 ps   -3.73 ns   -26.5 ps   no overflow, 1,616,833 um of wire; 105 hold buffers
+
+At the clock tree the two worst paths run from ``u_retire.ring_empty`` to ``u_apb_regs.hold_hash`` and
+``hold_weights`` through a chain of eleven wire buffers, which placement had already shown (-147 ps); at global
+route the worst run from the AXI slave's credit counters and from the ports ``axi_arvalid``, ``axi_awsize`` and
+``vc_resp_ready``. The landing FIFO to lane buffer paths no longer lead. In the spot of section 4 the 8 um bins hold
+15 to 49% of cells at global route, against 57 to 75% in r3, and no bin of the die is above 76%.
+
+The detailed route of r4 (``make top-route TOP_ROUTE_KEEP_DRC=1``, unbounded, 8 threads) ended with no violation
+after 1 h 33 min:
+
+.. code-block:: text
+
+   iteration    0       1       2      3      4      5      6
+   violations   30682   7578    6402   313    168    8      0
+   Design area 95007 um^2 65% utilization.
+
+Against r3's route (section 7), the count fell below a thousand at the third iteration instead of staying above
+3,500 after the seventh. The final stage with final.tcl of 7ec059a released 3,755 dont-touch buffers before the
+supply connection, and the stage with the stream and picture took 349 s. The flow's extraction reads setup -230.6 ps
+(TNS -17.9 ns) and hold -68.8 ps (TNS -0.89 ns). The worst setup paths run from the AXI slave's credit counters, from
+the port ``vc_resp_ready`` into the retire unit and from ``u_retire.ring_empty`` to ``u_apb_regs.hold_hash``, and
+none through the lane writes. The window of section 7, drawn from r4 (runs/tcm_top_route_zoom.png):
+
+.. image:: tcm_top_route_zoom.png
+
+Run r4's whole ``signoff run`` (configuration of 0722f57, ``-j 12 --record``) was started once its final stage ended
+and had not ended when this record was written. Its log then read:
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure (7 of 7), bench (15 of 15), coverage (3 of 3), crossings (8 of 8),
+         placement (4 of 4), gatesim (22 of 22), mutants (2 of 2)
+   N/A   antenna      the kit has no antenna rules
+   OPEN  equiv        5 of 6 items passed: the 32 tile scan_in pins (pending row)
+   FAIL  lvs          7 of 8 items passed: only its pending row, written for r3's 83 shorts, under which nothing
+                      failed any more
+   OPEN  rtl          3 of 6 items passed: 13 outputs, 7225 of 12014 registers, 237 macro inputs (as in r3)
+
+9 Open
 ======
 
-- The detailed route. Every lane write crosses the spine's bottom edge, from the landing FIFOs in the spine to the lane
-  arbiters and lane buffers in the south band, and that is where the bus plan misses (72.5%), where r2's detailed
-  route could not finish (section 4) and where the longest setup path runs (the landing FIFO to the lane buffer, 1,331
-  ps of data path in r2). The fix needs a new placement and is not chosen yet: the landing FIFOs back in the south
-  band, as the plan's stage 9 has them; or the lane writes registered in the south band, which takes one of the three
-  spare cycles of the latency bound; or, without either, a global-route adjustment over that spot, judged by a
-  detailed route.
-- The hold misses on chain paths into SI pins. The chains are stitched by location, not by clock branch, so
-  neighbours on a chain can sit on branches far apart in arrival.
-- The branches are balanced at the slow corner only; the registers on port paths are checked at every corner by
-  sign-off's clocks check.
-- Stream, whole sign-off run, flat timing, and scan shift and gate-level runs on the top's final netlists: none can
-  run before the detailed route.
+- Run r4's whole sign-off run, its record in runs/signoff.csv, and flat timing on r4's extracted layout.
+- Timing: r4's final stage misses setup by 0.231 ns (the AXI slave's credit counters, ``vc_resp_ready`` into the
+  retire unit, ``u_retire.ring_empty`` to ``u_apb_regs.hold_hash``) and hold by 0.069 ns on the flow's extraction.
+- Port registers: r3's clock check found 330 of 2,131 port registers more than 0.056 ns from the mean arrival at
+  the slow corner. The branch balance aims at the registers' mean and is done at the slow corner only.
+- The test_mode net is left unbuffered by the repairs while the flow's SDC holds it by case analysis (1.99 ns of
+  slew in r3).
+- The rtl check's register pairing (section 7).
+- ``make signoff`` from a clean checkout has not been run for the top.

@@ -17,18 +17,27 @@ doc/models.rst and the integration notes doc/integration.rst.
 
 The design is **not signed off**. The tile `tcm_tile` is signed off: its whole `signoff run` at 1adced4, on the
 routed database of run f1, ends in SIGNOFF PASS with its figures recorded in runs/signoff.csv (runs/tile_signoff.rst).
-The top `tcm_top` is placed at full size on its designed floorplan (run s2w, runs/top_place.rst), with the units in
-the bands, the landing FIFOs in the spine below the keep-out, the stations next to their tiles and each tile chain
-between top flip-flops. The spine is 72 um wide instead of the plan's 48, because at 48 um its global route
-overflowed beside the keep-out. Placement s2w meets the placed target (WNS -0.032 ns). Its first clock tree and
-global route (run r2) end with no overflow, but the detailed route of r2 was stopped after 10 iterations with 2,939
-violations, nearly all in one spot at the spine's bottom edge, where every lane write crosses into the south band
-(runs/top_route.rst section 4). The tree builder clocked gated registers about 130 ps after free ones; the clock
-stage now balances the branches (flow/tcm_top/clock_balance.tcl), which brings 90% of the top's registers within
-46 ps of each other on placement estimates, and keeps the tree's buffers as built through the repairs. Run r3, the tree with
-balanced branches, had not ended its fifth attempt at this landing (runs/top_route.rst section 6). The top has no detailed
-route, stream or sign-off run yet, and its open items stand in signoff/pending with their causes. Its clock-domain
-crossings are listed in signoff/tcm_top.toml and pass `signoff run --only crossings` on r2's global-route database.
+
+The top `tcm_top` has had its first whole pass, however dirty (run r3, runs/top_route.rst sections 6 and 7):
+placement s2w, a clock tree with balanced branches, a global route with no overflow, a detailed route bounded to
+seven iterations that left 3,585 violations, the final stage, the stream, and a whole `signoff run`, which had reported
+every check but routing when this landed and fails several (runs/top_route.rst section 7).
+3,482 of the route's violations lie in one 16 x 40 um spot at the spine's bottom west corner, where the placer had
+put all eight lanes' 16-to-1 write selections from the landing FIFOs; its 83 LVS shorts come from the route's
+shorts, and the detours there lengthen its worst setup path (-0.533 ns at SS), from a landing FIFO to a lane
+buffer. Its hold misses (-0.046 ns at FF) are chain paths into SI pins. Run r4 (976d081) screens that corner during global placement and moves failing chain hops onto nets of their own before hold
+repair: at global route it reads setup -0.117 ns and hold -0.027 ns with no overflow, and the spot's cell density
+fell from 57-75% to 15-49% (runs/top_route.rst section 8). Its detailed route ended with **no violation** after seven
+iterations (1 h 33 min), and its final stage reads setup -0.231 ns and hold -0.069 ns on the flow's extraction, with
+the worst paths in the AXI slave and at the vector core's response port instead of the lane writes. Its whole
+`signoff run` had not ended at this landing; so far its LVS check finds no short and its gate-level runs pass.
+Every open item of the top stands in signoff/pending with its figure and cause; the rows describe r3.
+
+![routed top, spine bottom](runs/tcm_top_route_zoom.png)
+
+The picture above is a 70 x 70 um window of r4's routed top at the spine's bottom (x 60 to 130, y 40 to 110 um,
+`make top-zoom`); the same window of r3 is runs/tcm_top_r3_zoom.png, and the whole die is runs/tcm_top_route.png
+(r4), where at that scale only the cell outlines show.
 
 The RTL is frozen at b55aa15. Later RTL changes need a reason from a report, a review or a failing test, and CI runs
 coverage and mutants on every landing.
@@ -38,7 +47,7 @@ coverage and mutants on every landing.
 | Sustained gather rate, turbo stream (RTL) | at least 0.6 per cycle | 0.958 | 1adced4, tile `signoff run` (bench) | met on RTL |
 | Conflict-free gather latency (RTL) | at most 16 cycles | 13 | 1adced4, tile `signoff run` (bench) | met on RTL |
 | Latency spread over banks (RTL) | 0 | 0 | 1adced4, tile `signoff run` (bench) | met on RTL |
-| Rate on gate-level netlists | at least 0.6 | tile: the bench passes on the tile's synthesized and final netlists (gatesim 22 of 22); top: all 11 runs pass on the synthesized netlist | 1adced4, tile `signoff run`; d3d0233, top `signoff run --only bench,gatesim` | met for the tile; the top's final netlist not run |
+| Rate on gate-level netlists | at least 0.6 | tile: the bench passes on the tile's synthesized and final netlists (gatesim 22 of 22); top: gatesim passes on the synthesized netlist and on the final netlists of r3 and r4 (r4: 22 of 22 items) | 1adced4 (tile); r3 and r4, top `signoff run` (runs/top_route.rst sections 7, 8) | met |
 | Mutants caught | 26 of 30, 14 of 20 control | top 30 of 30, 18 of 20; tile 29 of 30, 20 of 20 | 88c600a (top), 1adced4 (tile) | met |
 | Coverage, lines and branches | 90% | top: passes (3 of 3 items); tile: 100% and 100% | b55aa15 RTL, `signoff --only coverage` (top); 1adced4 (tile) | met |
 | Reference model rate, depth 16 / 32 / 48 | at least 0.6 | 0.962 / 0.962 / 0.962 | 3a1a738, `python3 model/tcm_ref.py rates` | met in the model |
@@ -51,12 +60,12 @@ coverage and mutants on every landing.
 | Tile utilization | 54% | 54.0% at floorplan, 54.57% placed | 7bd2ae2 `make check-targets-tile`; run p11 | met |
 | SLVT share | at most 32% per level | tile 6.0%; top 11.9% | 7bd2ae2 (tile), 21bca5a run s2w (top), `make check-targets-*` | met at placement |
 | Channels between tiles | at most 12 um | 10.80 um widest | 21bca5a, run s2w, `make check-targets-top` | met |
-| Scan shift through every chain | every chain | tile: 4 of 4 chains; top on its placed netlist (run s2w, tiles as their final netlists): 40 of 40 chains and every scan flop on a chain | 3e639e8 (tile), 21bca5a (top), `scripts/scan_shift_sim.py` | tile met; top met on the placed netlist, not yet on a final one |
+| Scan shift through every chain | every chain | tile: 4 of 4 chains; top on r3's final netlists (tiles as their final netlists): 40 of 40 chains and all 44,806 scan flip-flops on a chain | 3e639e8 (tile); 7ec059a, run r3, `make check-scan-top` | met on r3's final netlists |
 | Four-state control outputs after reset | none unknown | tile 4 of 4; top 15 of 15 | 3e639e8 (tile), b55aa15 (top), `make check-xprop-*` | met |
-| Top setup and hold, every mode and corner (sign-off) | no negative slack | not routed in detail. After the tree and global route of r2 the flow reads setup -0.265 ns and hold -0.105 ns; after the balanced tree of r3 (third attempt) setup -0.095 ns (TNS -3.16 ns) and hold -0.182 ns on placement estimates | bd641a8 run r2; e355c40 run r3 (runs/top_route.rst) | open |
-| Flat timing across both levels | closes in every mode | not run on extracted layouts | | open |
-| Static IR drop | 1% tile, 2% top, 3% total | tile 0.323% at 28.7 mW; top not routed | 1adced4, tile `signoff run` | tile met; top open |
-| DRC and LVS | clean | tile: drc and lvs pass; top not routed (r2's detailed route stopped with 2,939 violations at the spine's bottom edge) | 1adced4, tile `signoff run`; bd641a8, run r2 | tile met; top open |
+| Top setup and hold, every mode and corner (sign-off) | no negative slack | r3 (routed with 3,585 violations): setup -0.533 ns at SS (805 endpoints), -0.036 ns at TT; hold -0.046 ns at FF (162 endpoints), -0.043 at SS, -0.033 at TT. r4 (routed clean): flow's extraction -0.231 ns setup, -0.069 ns hold, not yet judged by sign-off | r3: 77e42bf `signoff run`; r4: 976d081 flow, 7ec059a final (runs/top_route.rst sections 7, 8) | open |
+| Flat timing across both levels | closes in every mode | r3, sign-off parasitics: func slow setup -533.4 ps, hold -43.2 ps; func fast setup +106.4 ps, hold -46.3 ps; shift slow setup -5.6 ps, hold -43.2 ps; shift fast setup +445.4 ps, hold -46.3 ps; paths across the tiles' edges -105.1 ps setup at func slow | 7ec059a `make flat-timing` on r3's whole run | open |
+| Static IR drop | 1% tile, 2% top, 3% total | tile 0.323% at 28.7 mW; top: r3's run could not count the clock buffers' current (their supply pins were on no net, fixed in 7ec059a) | 1adced4, tile `signoff run`; r3 | tile met; top open |
+| DRC and LVS | clean | tile: drc and lvs pass; top r3: drc 11 of 14 items fail and lvs finds 83 shorts, all from its bounded route; top r4: no router violation, not yet judged by sign-off | 1adced4, tile `signoff run`; r3, r4 (runs/top_route.rst sections 7, 8) | tile met; top open |
 | Spine cross-sections | below 70% of tracks | 72.5% at the south band's top edge in the spine; 65.4% beside the keep-out; at most 64% elsewhere | bd641a8, run r2 global route, `make bus-plan` (doc/bus_plan.rst) | missed at one cross-section |
 
 ## Tools
