@@ -346,7 +346,7 @@ and had not ended when this record was written. Its log then read:
    N/A   antenna      the kit has no antenna rules
    OPEN  equiv        5 of 6 items passed: the 32 tile scan_in pins (pending row)
    FAIL  lvs          7 of 8 items passed: only its pending row, written for r3's 83 shorts, under which nothing
-                      failed any more
+                      failed any more (row removed after this run)
    OPEN  rtl          3 of 6 items passed: 13 outputs, 7225 of 12014 registers, 237 macro inputs (as in r3)
 
 9 Open
