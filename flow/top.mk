@@ -73,7 +73,7 @@ endef
 # Stages
 # ============================================================================
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-global top-place top-picture top-check top-cts top-groute top-route top-final top-zoom
+.PHONY: top-views top-synth top-floorplan top-pdn top-global top-place top-picture top-check top-cts top-groute top-route top-eco top-eco-route top-final top-zoom
 
 # One session per corner, each from the tile's SDC without its driving cell.
 TOP_VIEW_RUN = TILE_DB=$(TOP_TILE_DB) TILE_SDC=$(ROOT)/flow/tcm_tile/tcm_tile.sdc \
@@ -157,6 +157,19 @@ top-route: top-groute
 	  export TOP_ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) TOP_ROUTE_KEEP_DRC=$(TOP_ROUTE_KEEP_DRC) && \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_route.log $(TOP_FLOW)/route.tcl >/dev/null)
 
+# The routed database's last setup, hold and electrical misses are repaired
+# by an ECO: clock leaves, cell changes and the changed nets routed again.
+top-eco: top-route
+	$(call top_stage,eco,$(TOP_STAMP)/route $(TOP_SETUP) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/flow_timing.tcl,\
+	  $(TOP_BUILD)/6_eco_groute.odb,\
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_eco.log $(TOP_FLOW)/eco.tcl >/dev/null)
+
+top-eco-route: top-eco
+	$(call top_stage,eco_route,$(TOP_STAMP)/eco $(TOP_SETUP) $(TOP_FLOW)/eco_route.tcl,\
+	  $(TOP_BUILD)/6_eco.odb,\
+	  export TOP_ROUTE_KEEP_DRC=$(TOP_ROUTE_KEEP_DRC) && \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_eco_route.log $(TOP_FLOW)/eco_route.tcl >/dev/null)
+
 # ============================================================================
 # Final database, stream and picture
 # ============================================================================
@@ -199,9 +212,9 @@ top-zoom:
 	  -rd width=800 -rd height=800 -rd window='$(TOP_ZOOM_WINDOW)' \
 	  -rd lefs='$(TOP_LEFS)' -r $(TOP_FLOW)/zoom_picture.py >$(TOP_BUILD)/logs/7_zoom.log 2>&1
 
-top-final: top-route
+top-final: top-eco-route
 	@test -f $(TILE_OUT)/7_final.gds || { echo "top final: no routed tile stream in $(TILE_OUT)"; exit 1; }
-	$(call top_stage,final,$(TOP_STAMP)/route $(TOP_SETUP) $(TOP_FLOW)/final.tcl $(TOP_FLOW)/flow_timing.tcl \
+	$(call top_stage,final,$(TOP_STAMP)/eco_route $(TOP_SETUP) $(TOP_FLOW)/final.tcl $(TOP_FLOW)/flow_timing.tcl \
 	  $(ROOT)/flow/tcm_tile/picture.py $(TILE_OUT)/7_final.gds,\
 	  $(TOP_BUILD)/7_final.gds,\
 	  rm -f $(TOP_BUILD)/7_final.gds && mkdir -p $(TOP_BUILD)/objects && \
