@@ -424,8 +424,9 @@ configuration are reset. The tile registers the top's synchronized reset once mo
 ANDed with its synchronizer output, so it falls as soon as the reset asserts, and no port accepts a transfer while the
 logic behind it is in reset. The AXI slave has a synchronizer of its own with a third stage in the north band, because
 its readies reach the north pins with 0.6 ns of the 1.111 ns period taken outside, and a path from the south band's
-synchronizer across the die missed that by up to 100 ps at placement (runs/top_place.rst). Synthesis merges its first
-two stages with the core synchronizer's, and the AXI readies rise one cycle after the others.
+synchronizer across the die missed that by up to 100 ps at placement (runs/top_place.rst). Synthesis keeps its
+stages apart from the core synchronizer's, although the first two hold the same values, and the AXI readies rise one
+cycle after the others.
 
 A reset of one domain resets only that domain. A core reset drops every request in flight without a response,
 clears the conflict counters and returns the live configuration to 0, and APB accesses that need the core wait

@@ -98,7 +98,7 @@ endif
 top-synth: top-views
 	$(eval TOP_RTL := $(shell $(ORFS_TOP) print-VERILOG_FILES 2>/dev/null | sed -n 's/^VERILOG_FILES: //p'))
 	@test -n "$(TOP_RTL)" || { echo "top synth: no RTL list from config.mk"; exit 1; }
-	$(call top_stage,synth,$(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_FLOW)/tcm_top.sdc,$(TOP_BUILD)/1_synth.v,\
+	$(call top_stage,synth,$(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_FLOW)/keep_registers.tcl $(TOP_FLOW)/tcm_top.sdc,$(TOP_BUILD)/1_synth.v,\
 	  rm -f $(TOP_BUILD)/1_* $(TOP_BUILD)/clock_period.txt $(TOP_BUILD)/mem*.json && \
 	  $(ORFS_TOP) synth && cp $(TOP_BUILD)/1_2_yosys.v $(TOP_BUILD)/1_synth.v)
 
@@ -114,7 +114,7 @@ top-pdn: top-floorplan
 
 top-global: top-pdn
 	$(call top_stage,global,$(TOP_STAMP)/pdn $(TOP_SETUP) $(TOP_FLOW)/global.tcl \
-	  $(TOP_FLOW)/scan_swap.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/stations.tcl,\
+	  $(TOP_FLOW)/scan_swap.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/stations.tcl $(TOP_FLOW)/port_buffers.tcl,\
 	  $(TOP_BUILD)/4_1_global.odb,\
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_1_global.log $(TOP_FLOW)/global.tcl >/dev/null)
 
@@ -160,7 +160,8 @@ top-route: top-groute
 # The routed database's last setup, hold and electrical misses are repaired
 # by an ECO: clock leaves, cell changes and the changed nets routed again.
 top-eco: top-route
-	$(call top_stage,eco,$(TOP_STAMP)/route $(TOP_SETUP) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/flow_timing.tcl,\
+	$(call top_stage,eco,$(TOP_STAMP)/route $(TOP_SETUP) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/flow_timing.tcl \
+	  $(TOP_FLOW)/port_buffers.tcl,\
 	  $(TOP_BUILD)/6_eco_groute.odb,\
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_eco.log $(TOP_FLOW)/eco.tcl >/dev/null)
 

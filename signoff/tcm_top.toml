@@ -89,9 +89,9 @@ reason = "handshake request into clk and acknowledge into apb_pclk, each through
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_north_reset_sync.stage[1]"]
+from   = ["u_core_reset_sync.stage[1]"]
 to     = ["u_apb_regs.u_core_up_sync.first"]
-reason = "the APB side sees the core out of reset through tcm_sync u_core_up_sync; synthesis merges the core reset synchronizer with the first two stages of the north one, so the core reset leaves stage[1] of the north one"
+reason = "the APB side sees the core out of reset through tcm_sync u_core_up_sync"
 
 [[crossing]]
 scheme = "qualified"
@@ -110,9 +110,9 @@ reason = "read data is held from capture until the handshake ends; the APB side 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_north_reset_sync.stage"]
+to     = ["u_core_reset_sync.stage", "u_north_reset_sync.stage"]
 modes  = ["func"]
-reason = "core reset into its synchronizer (the north one, with which synthesis merges the core one)"
+reason = "core reset into its two synchronizers, the core one and the AXI slave's own in the north band"
 
 [[crossing]]
 scheme = "reset"

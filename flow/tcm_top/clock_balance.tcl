@@ -263,14 +263,37 @@ proc cb::lift {target threshold limit estimate} {
   return $count
 }
 
+# Puts a chain of count buffers in front of a tree cell's clock input, at the
+# cell's place, and returns them.
+proc cb::insert_delay {input count master prefix} {
+  variable serial
+  set block [ord::get_db_block]
+  lassign [[$input getInst] getLocation] x y
+  set buffers {}
+  for {set i 0} {$i < $count} {incr i} {
+    set name ${prefix}_$serial
+    incr serial
+    set buffer [odb::dbInst_create $block $master $name]
+    set net    [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    set feed [$input getNet]
+    $input disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $input connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+  }
+  return $buffers
+}
+
 # Puts buffers of the given master in front of each head whose sinks arrive
 # earlier than the target by more than the threshold, one for each step of
 # the miss. A head below one delayed in the pass waits for the next.
 proc cb::delay {target threshold step master estimate} {
-  variable serial
   eval $estimate
   worst_slack -max
-  set block [ord::get_db_block]
   set added 0
   set shifted {}
   foreach head [heads] {
@@ -281,22 +304,8 @@ proc cb::delay {target threshold step master estimate} {
     if {[$input getNet] in $shifted} continue
     lappend shifted {*}[below $head]
     set count [expr {max(1, round(($target - $mean) / $step))}]
-    lassign [$head getLocation] x y
-    for {set i 0} {$i < $count} {incr i} {
-      set name clock_delay_$serial
-      incr serial
-      set buffer [odb::dbInst_create $block $master $name]
-      set net    [odb::dbNet_create $block ${name}_net]
-      $net setSigType CLOCK
-      set feed [$input getNet]
-      $input disconnect
-      [$buffer findITerm A] connect $feed
-      [$buffer findITerm Y] connect $net
-      $input connect $net
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      incr added
-    }
+    insert_delay $input $count $master clock_delay
+    incr added $count
     utl::info FLW 563 [format "Clock branch %s (%d sinks at %.1f ps) delayed by %d buffers." \
       [$head getName] [llength $sinks] $mean $count]
   }

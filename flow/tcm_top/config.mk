@@ -56,3 +56,9 @@ export SYNTH_HIERARCHICAL     = 0
 # at this size, so adders go through the final ABC run with the rest.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
+
+# The flat netlist otherwise merges flip-flops with equal inputs across
+# instances: the core reset synchronizer into the north one, the tiles'
+# station copies into one, so that sign-off's rtl check found 589 RTL
+# registers with no partner. Every flip-flop is kept.
+export SYNTH_CANONICALIZE_TCL = $(TOP_ROOT)/flow/tcm_top/keep_registers.tcl

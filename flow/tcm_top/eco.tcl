@@ -77,7 +77,6 @@ utl::info FLW 581 "[dict size $port_registers] registers on port paths."
 # port paths stay within 45 ps above the mean.
 namespace eval eco {
   variable step 30.0
-  variable serial 0
 }
 
 proc eco::pin_slack {iterm side} {
@@ -120,9 +119,7 @@ proc eco::leaves {} {
 
 proc eco::skew {mean master} {
   variable step
-  variable serial
   global port_registers
-  set block [ord::get_db_block]
   set moves {}
   foreach leaf [leaves] {
     lassign $leaf cell sinks
@@ -176,27 +173,13 @@ proc eco::skew {mean master} {
   set added 0
   foreach move $moves {
     lassign $move cell count leaf_mean setup_in setup_out hold_in on_port sinks
-    set input [cb::clock_input $cell]
-    lassign [$cell getLocation] x y
     set kept [$cell isDoNotTouch]
     $cell setDoNotTouch 0
-    for {set i 0} {$i < $count} {incr i} {
-      set name eco_clock_delay_$serial
-      incr serial
-      set buffer [odb::dbInst_create $block $master $name]
-      set net    [odb::dbNet_create $block ${name}_net]
-      $net setSigType CLOCK
-      set feed [$input getNet]
-      $input disconnect
-      [$buffer findITerm A] connect $feed
-      [$buffer findITerm Y] connect $net
-      $input connect $net
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
+    foreach buffer [cb::insert_delay [cb::clock_input $cell] $count $master eco_clock_delay] {
       $buffer setDoNotTouch 1
-      incr added
     }
     $cell setDoNotTouch $kept
+    incr added $count
     utl::info FLW 582 [format "Clock leaf %s (%d sinks at %.1f ps, port %d) delayed by %d buffers: setup in %.1f, out %.1f, hold in %.1f ps." \
       [$cell getName] $sinks $leaf_mean $on_port $count $setup_in $setup_out $hold_in]
   }
@@ -231,6 +214,14 @@ global_route -start_incremental
 set added [eco::skew $mean [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]]
 utl::info FLW 584 "$added clock delay buffers."
 eco_summary "Clock leaves delayed"
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+
+source $::env(TOP_FLOW)/port_buffers.tcl
+set buffered [buffer_logic_outputs [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]]
+utl::info FLW 588 "$buffered outputs driven by logic buffered."
 
 # ============================================================================
 # Electrical repair

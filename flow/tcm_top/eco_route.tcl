@@ -30,9 +30,7 @@ detailed_route \
 report_design_area
 write_db $build/6_eco.odb
 
-set drc [open $build/reports/6_eco_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $drc]]
-close $drc
+set violations [route_violations $build/reports/6_eco_drc.rpt]
 if {$violations > 0} {
   if {$::env(TOP_ROUTE_KEEP_DRC) eq "1"} {
     utl::warn FLW 586 "ECO route left $violations violations; kept (TOP_ROUTE_KEEP_DRC=1)."

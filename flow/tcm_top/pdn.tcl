@@ -45,10 +45,15 @@ add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.078 0.078}
 # Lane buffers
 # ============================================================================
 
-# The register files' supply pins are M4 bars across their width, taken up
-# by the M5 straps of the standard cell grid that pass over them.
+# The register files' supply pins are M4 bars across their width. At the
+# standard cell grid's 5.4 um pitch only one or two of its 0.12 um M5 straps
+# of each supply cross a register file, and in run r4 sign-off read 42 mV of
+# drop there (6%). Each register file gets M5 straps of its own at a fifth of
+# that pitch, clear of the pins along its west edge, stacked up to the mesh.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo {2 2 2 2}
+add_pdn_stripe  -grid lanes -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 1.2
 add_pdn_connect -grid lanes -layers {M4 M5}
+add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch {0.078 0.078}
 
 pdngen
 

@@ -23,9 +23,7 @@ write_db $build/6_route.odb
 # The stage fails while the router leaves any violation, unless
 # TOP_ROUTE_KEEP_DRC is 1: then the routed database goes on to the final
 # stage and to sign-off, whose drc check fails on the same spots.
-set drc [open $build/reports/6_route_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $drc]]
-close $drc
+set violations [route_violations $build/reports/6_route_drc.rpt]
 if {$violations > 0} {
   if {$::env(TOP_ROUTE_KEEP_DRC) eq "1"} {
     utl::warn FLW 542 "Detailed route left $violations violations; kept (TOP_ROUTE_KEEP_DRC=1)."

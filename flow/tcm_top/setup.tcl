@@ -66,3 +66,15 @@ source $platform/setRC.tcl
 
 # Scan flops stay free for sizing here, unlike in synthesis.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*}
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+# The violations in a detailed router's report.
+proc route_violations {report} {
+  set channel [open $report]
+  set violations [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+  return $violations
+}

@@ -55,14 +55,13 @@ proc spine_keepout {block} {
   return ""
 }
 
-# The core's reset synchronizer. Synthesis merges its two stages into the
-# first two of the AXI slave's three, which keep the AXI slave's names. Its
-# output resets the south band, every station and the tiles, so it is held
-# on the spine's centre line half way up, as a station serving both ends.
-# Fenced north with the AXI slave in run s2n, it sent the core reset down
-# the die and back up to the stations (-521 ps).
+# The core's reset synchronizer. Its output resets the south band, every
+# station and the tiles, so it is held on the spine's centre line half way
+# up, as a station serving both ends. Fenced north with the AXI slave in run
+# s2n, it sent the core reset down the die and back up to the stations
+# (-521 ps). Synthesis keeps it apart from the AXI slave's own (keep_registers.tcl).
 proc core_reset_flop {name} {
-  return [regexp {^u_(north|core)_reset_sync\.stage\\?\[[01]\\?\]} $name]
+  return [regexp {^u_core_reset_sync\.stage\\?\[[01]\\?\]} $name]
 }
 
 # The core reset's fan-out: the nets from the synchronizer's last stage
