@@ -46,6 +46,8 @@ eco_summary "Routed, extracted"
 # Sign-off wants every register on a port path within 5% of the period of
 # the registers' mean clock arrival, and the port budgets count from that
 # mean. Clocks, resets and test inputs are left out, as in the SDC's budgets.
+# The timer's names carry no escapes, so the database's are compared without
+# them.
 set untimed_ports {clk apb_pclk rst_n apb_presetn scan_enable test_mode}
 set port_registers [dict create]
 foreach port [all_inputs] {
@@ -130,7 +132,7 @@ proc eco::skew {mean master} {
     set on_port 0
     foreach sink $sinks {
       set inst [$sink getInst]
-      if {[dict exists $port_registers [$inst getName]]} {
+      if {[dict exists $port_registers [string map {\\ {}} [$inst getName]]]} {
         set on_port 1
       }
       lappend arrivals [cb::arrival $sink]
