@@ -213,11 +213,19 @@ top-zoom:
 	  -rd width=800 -rd height=800 -rd window='$(TOP_ZOOM_WINDOW)' \
 	  -rd lefs='$(TOP_LEFS)' -r $(TOP_FLOW)/zoom_picture.py >$(TOP_BUILD)/logs/7_zoom.log 2>&1
 
-top-final: top-eco-route
+# The final stage takes the route, or with TOP_ECO=1 the ECO's route. The
+# first ECO (run r4e) left timing worse than the route it started from
+# (runs/top_route.rst section 10), so it is not the default.
+TOP_ECO ?= 0
+TOP_FINAL_FROM = $(if $(filter 1,$(TOP_ECO)),eco_route,route)
+TOP_FINAL_DB   = $(if $(filter 1,$(TOP_ECO)),6_eco,6_route)
+
+top-final: $(if $(filter 1,$(TOP_ECO)),top-eco-route,top-route)
 	@test -f $(TILE_OUT)/7_final.gds || { echo "top final: no routed tile stream in $(TILE_OUT)"; exit 1; }
-	$(call top_stage,final,$(TOP_STAMP)/eco_route $(TOP_SETUP) $(TOP_FLOW)/final.tcl $(TOP_FLOW)/flow_timing.tcl \
+	$(call top_stage,final,$(TOP_STAMP)/$(TOP_FINAL_FROM) $(TOP_SETUP) $(TOP_FLOW)/final.tcl $(TOP_FLOW)/flow_timing.tcl \
 	  $(ROOT)/flow/tcm_tile/picture.py $(TILE_OUT)/7_final.gds,\
 	  $(TOP_BUILD)/7_final.gds,\
 	  rm -f $(TOP_BUILD)/7_final.gds && mkdir -p $(TOP_BUILD)/objects && \
+	  export TOP_FINAL_DB=$(TOP_FINAL_DB) && \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_final.log $(TOP_FLOW)/final.tcl >/dev/null && \
 	  $(TOP_STREAM) && $(TOP_PICTURE))

@@ -40,4 +40,11 @@ top r4 placement       976d081   placed                 -0.147    -0.405    -0.0
 top r4 cts             976d081   clock tree             -0.301    -25.50    -0.053    n/r       n/r    94916 (65%)      top_route.rst
 top r4                 976d081   global route, repair   -0.117    -3.726    -0.027    0         n/r    n/r              top_route.rst
 top r4 detailed route  976d081   routed                 n/r       n/r       n/r       0         0      95007 (65%)      top_route.rst
+top r4 final           7ec059a   final, extracted       -0.231    -17.90    -0.069    0         0      n/r              top_route.rst
+top r4 sign-off        8a5d854   timing, layout checks  -0.231    -18.92    -0.069    0         n/r    n/r              top_route.rst
+top r4e ECO            9a42a09   ECO before route       -0.096    -0.991    -0.002    n/r       n/r    n/r              top_route.rst
+top r4e                9a42a09   routed, final          -0.318    -4.301    -0.304    0         0      95127 (65%)      top_route.rst
+top r5 placement       90f7e21   placed                 -0.272    -11.39    -0.027    n/r       n/r    93882 (64%)      top_route.rst
+top r5 cts             90f7e21   clock tree             -0.295    -99.81    -0.072    n/r       n/r    94904 (65%)      top_route.rst
+top r5                 90f7e21   global route, repair   -0.058    -0.461    -0.048    0         n/r    n/r              top_route.rst
 =====================  ========  =====================  ========  ========  ========  ========  =====  ===============  ======================

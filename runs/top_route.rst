@@ -291,7 +291,7 @@ All four runs fail. Flat timing agrees with the top's own run, which reads the t
 at the slow corner in the functional mode (-533.45 in the run), -5.6 ps in shift mode (the same APB path as the
 run's -5.65), and hold -46.3 ps at the fast corner. The paths that cross a tile's edge ("boundary") miss setup by
 105.1 ps at the slow corner in the functional mode and meet hold by 5.5 ps or more; the tiles' views thus hide
-nothing that this run shows at the top. Flat timing on r4 waits for r4's whole run, whose parasitics it reads.
+nothing that this run shows at the top. Flat timing on r4 is in section 9.
 
 8 Run r4: a screen over the lane-write corner and chain hops on nets of their own
 =================================================================================
@@ -349,15 +349,158 @@ and had not ended when this record was written. Its log then read:
                       failed any more (row removed after this run)
    OPEN  rtl          3 of 6 items passed: 13 outputs, 7225 of 12014 registers, 237 macro inputs (as in r3)
 
-9 Open
-======
+9 Run r4: the sign-off checks
+=============================
 
-- Run r4's whole sign-off run, its record in runs/signoff.csv, and flat timing on r4's extracted layout.
-- Timing: r4's final stage misses setup by 0.231 ns (the AXI slave's credit counters, ``vc_resp_ready`` into the
-  retire unit, ``u_retire.ring_empty`` to ``u_apb_regs.hold_hash``) and hold by 0.069 ns on the flow's extraction.
-- Port registers: r3's clock check found 330 of 2,131 port registers more than 0.056 ns from the mean arrival at
-  the slow corner. The branch balance aims at the registers' mean and is done at the slow corner only.
-- The test_mode net is left unbuffered by the repairs while the flow's SDC holds it by case analysis (1.99 ns of
-  slew in r3).
-- The rtl check's register pairing (section 7).
-- ``make signoff`` from a clean checkout has not been run for the top.
+r4's whole run of section 8 ended with the session, after its log had reported the checks listed there. Its
+remaining checks were run on the same final database (flow of 7ec059a) with ``signoff run signoff/tcm_top.toml
+--only timing,routing,grid,ir,power,antenna -j 8`` from a checkout at 8a5d854, in 9,223 s. The routing check had
+not ended when this record was written.
+
+.. code-block:: text
+
+   PASS  power (4 of 4), grid (7 of 7), parasitics (3 of 3), corners (11 of 11), sdc (23 of 23),
+         exceptions (3 of 3), constrained (19 of 19)
+   N/A   antenna      the kit has no antenna rules
+   OPEN  slack        28 of 39 items: setup/func/SS -0.2306 ns (481 of 28,379 endpoints, -18.92 ns in all),
+                      setup/func/TT -0.0150 ns, setup/shift/SS -0.0254 ns (an APB to core crossing path);
+                      hold/func/SS -0.0688 ns and FF -0.0233 ns (SI pins), output_hold/func/FF -0.0018 ns
+   OPEN  electrical   6 of 13 items: slew at SS on 339 pins (worst 1.877 ns on the test_mode net), and 41 outputs
+                      driven by logic with no buffer (apb_prdata, apb_pready, axi_bid, axi_bresp[1], axi_wready,
+                      vc_gather_ready, vc_ls_ready)
+   OPEN  clocks       11 of 16 items: port skew 0.186 ns at SS (468 of 2,131 port registers more than 0.0556 ns
+                      from the mean of 0.822 ns; worst u_axi_slave.write_bank[3] at 0.636), 0.135 ns at TT and
+                      0.109 ns at FF; clock slew 84.8 ps at TT on 8 clock pins (limit 60; worst
+                      u_apb_regs.staging_weights[4])
+   FAIL  ir           drop 6.04% on VDD and 6.14% on VSS (limit 2%), worst at the lane buffers
+
+The flow's extraction and sign-off's agree on r4: -230.6 ps against -230.61 ps for the worst setup path. The IR
+drop is worst at the eight register files (26 to 42 mV at their pins), where at the standard cell grid's 5.4 um
+pitch one 0.12 um M5 strap of each supply crosses each file and carries its 2 mA. The tiles' supply pins read 11
+to 33 mV (4.6% at the two southern tiles, which draw 28.7 mW each), and standard cells 10 mV or less. The tiles'
+share was not traced further.
+
+``make flat-timing`` on r4 (both levels' final netlists, sign-off's parasitics of r4's whole run and the tile's
+run f1), from a checkout at 9a42a09:
+
+.. code-block:: text
+
+   boundary  setup WNS   -126.2 ps  hold WNS     36.6 ps
+   FAIL  flat func  slow  setup WNS   -230.6 ps  TNS   -18376.6 ps  hold WNS    -68.8 ps  TNS     -290.1 ps
+   boundary  setup WNS    182.2 ps  hold WNS     11.3 ps
+   FAIL  flat func  fast  setup WNS     77.5 ps  TNS        0.0 ps  hold WNS    -23.3 ps  TNS     -893.7 ps
+   boundary  setup WNS   4401.5 ps  hold WNS     36.6 ps
+   FAIL  flat shift slow  setup WNS    -25.4 ps  TNS      -32.1 ps  hold WNS    -68.8 ps  TNS     -290.1 ps
+   boundary  setup WNS   5010.2 ps  hold WNS     11.3 ps
+   FAIL  flat shift fast  setup WNS    483.4 ps  TNS        0.0 ps  hold WNS    -23.3 ps  TNS     -893.7 ps
+   flat timing: 4 of 4 runs failed
+
+Flat timing gives the top's own worst paths (-230.6 ps setup, -68.8 ps hold), so the tiles' views hide nothing
+there. Paths that cross a tile's edge miss setup by 126.2 ps at the slow corner and meet hold by 11.3 ps or more.
+
+The equiv check's pending row was tried again with signoff 1.6d: an [[inserted]] entry ``u_tile_*/scan_in*``
+still stops the check with "matches no port of the final netlist", so the row stays.
+
+The rtl check's register pairing was traced on r4's synthesized netlist. Flat synthesis merges flip-flops whose
+inputs are equal: the core reset synchronizer's two stages into the north one's, the tiles' reset and station
+copies into one (tile_rst_n 8 to 1, tile_gq_slot 40 to 5, tile_dma_upper 16 to 2) and the load and store stations'
+fields, 103 flip-flops in all. The check pairs registers by name and by their next states. With the core reset
+merged, every register reset by it has an unpaired input, which accounts for most of the 7,225 differing next
+states and for the differing outputs (vc_gather_ready, vc_ls_ready). The names themselves, for example the RTL's ``cfg_hash``
+against ``u_apb_regs.cfg_hash[0]``, are aliases of one flip-flop and do not fail the check. A synthesis of the
+same RTL with every flip-flop kept out of merging passed the rtl check (6 of 6 items, 221 s), and a random
+comparison of RTL and r4's synthesized netlist (3 x 20,000 cycles of 512 streams) found no difference. That
+synthesis setting is flow/tcm_top/keep_registers.tcl (section 11).
+
+10 Run r4e: an ECO on r4's route
+================================
+
+flow/tcm_top/eco.tcl (``make top-eco``, 9a42a09) starts from r4's routed database and extracts it. Timed with the
+same parasitics as sign-off, the setup misses follow the clock tree: r4's registers arrive from 676 to 1,000 ps at
+the slow corner (mean 822 ps), and the worst paths capture on leaves clocked up to 190 ps before the mean. The
+stage
+
+- puts BUFx4 chains in front of each clock leaf whose registers capture a failing path, by the miss plus 10 ps and
+  never more than the slack of the paths that the leaf's registers launch less 10 ps (81 leaves, 149 buffers);
+- lifts the case analysis on test_mode for a repair_design pass (273 slew misses; 204 cells resized, 50 buffers);
+- repairs setup (256 cells resized, 38 pin swaps, one clone) and hold with the kit's delay cells (913 buffers);
+- legalizes only the new and resized cells, removes the wires of the 3,176 nets whose pins changed or moved, and
+  routes them globally again.
+
+.. code-block:: text
+
+   step                     setup WNS   TNS        hold WNS   TNS
+   routed, extracted        -230.6 ps   -17.90 ns  -68.8 ps   -0.895 ns
+   clock leaves delayed     -230.6 ps   -5.47 ns   -112.0 ps  -6.82 ns
+   setup repaired           -96.2 ps    -0.34 ns   -112.0 ps  -7.04 ns
+   hold repaired            -96.2 ps    -0.99 ns   -2.2 ps    -0.002 ns
+
+These figures use the extraction for every net that the stage left alone and placement estimates for the rest;
+they are no sign-off. The worst remaining path runs from the port axi_awaddr[13] into u_axi_slave.write_bank[1].
+The port-register test of this first version compared the timer's names with the database's escaped ones, so it
+found only 4 of the leaves with port registers; the fix came after r4e's run (section 12).
+
+With the unchanged nets' wires kept, the detailed router routed every net along its guide over the old wires (1.9
+million violations at 40% of its first iteration) and twice ended in a segmentation fault, once in the repair
+session and once in a session of its own. flow/tcm_top/eco_route.tcl (``make top-eco-route``) therefore removes
+every signal wire and routes the whole design along the guides of the incremental global route.
+
+The route of r4e (``make top-eco-route TOP_ROUTE_KEEP_DRC=1``, 8 threads) removed the wires of 66,668 nets and
+ended with no violation after 14 iterations in 5,270 s (25,248, 7,577, 6,455, 974, 427, 216, 120, 40, 36, 36, 9, 3,
+3, 0), at 95,127 um2 (65%). Its final stage (final.tcl, the flow's extraction, which equalled sign-off's on r4)
+reads:
+
+.. code-block:: text
+
+   setup WNS  -318.3 ps   TNS  -4.30 ns    u_retire.ring_empty to u_apb_regs.hold_hash (r4: -166.5 ps)
+   hold WNS   -304.2 ps   TNS -58.95 ns    vc_resp_ready to u_retire.count[5], at the fast corner
+
+The ECO made the route worse, and its own figures before routing (-96.2 ps, -2.2 ps) did not hold:
+
+- The full route changed the wires of nets that the ECO left alone. The path from ``u_retire.ring_empty`` to
+  ``u_apb_regs.hold_hash``, which no repair touched, lost 152 ps.
+- The worst hold paths end on ``clkbuf_leaf_502_clk``, which the ECO delayed by six buffers for the setup of
+  ``vc_resp_ready`` paths. Legalized, the first of them stands 23 um from the leaf, and its stage from the branch's
+  repair buffer ``wire8268`` (about 170 um away) takes 239 ps at the fast corner, so the leaf's registers are clocked at
+  835.6 ps there against a launch reference of 405.4 ps. The hold repair had timed the new chain nets without
+wires.
+
+The ECO is therefore left out of the default flow: ``make top-final`` takes the route, and ``TOP_ECO=1`` takes the
+ECO's route (flow/top.mk). A second version needs the delay chains placed where the leaf stands and timed
+with their routed wires, and a route that keeps the wires of unchanged nets. r4e was not judged by sign-off.
+
+11 Run r5: the next full pass
+=============================
+
+Commit 90f7e21 answers what r4's sign-off found in the flow ahead of the route:
+
+- flow/tcm_top/keep_registers.tcl keeps every flip-flop out of synthesis's merging (12,525 flip-flops against
+  12,422). The core synchronizer is the spine's station again, and the crossings name it.
+- pdn.tcl gives each register file its own M5 straps at 1.08 um, stacked to the M8 mesh.
+- port_buffers.tcl buffers each output that a gate other than an inverter or a buffer drives (41 in r4). It runs
+  before global placement, and in the ECO.
+
+Run r5 (``make top-final TOP_ROUTE_KEEP_DRC=1`` in a build folder of its own, tiles as in r4) placed in 1,449 s.
+``signoff run --only rtl,size -D stage=4_place`` on r5's placed database (configuration of 90f7e21) passes size
+(47,229 cells) and finds 4 differing outputs (axi_bid[3:0]) and 50 differing next states of 12,383 registers,
+against 13 and 7,225 on r4. 127 RTL registers, among them the load and store front's credit counters, and two
+netlist registers that the flow made from the write response queue's identifiers still find no partner; these
+were not traced further. Its clock tree stage read setup -294.6 ps (TNS -99.8 ns) and hold -72.0 ps, and its global route, after
+repair, setup -58.1 ps (TNS -0.46 ns) and hold -47.9 ps with no overflow (1,610,563 um of wire), against r4's
+-116.9 ps and -26.5 ps. Its detailed route was in its second iteration at this record (24,643 violations after the
+first), and its stages from the ECO on had not run.
+
+12 Open
+=======
+
+- Timing: an ECO that keeps the wires of unchanged nets and places delay chains at their leaves (section 10),
+  before it can close r4's -0.231 ns; the ring_empty to hold_hash path (long wires between the retire unit and the
+  APB registers) and the AXI slave's credit counters; the port registers' spread (0.186 ns at SS in r4), which needs
+  the ECO's corrected port-register test (fdecc79) and a lift for late leaves (u_retire's response registers sit up
+  to 0.11 ns late at FF), not yet written.
+- Run r5's detailed route, final stage and sign-off, in its build folder.
+- IR drop at the register files (6% in r4), answered in r5's grid and not yet measured there.
+- The rtl check's residual differences on r5 (section 11) and the equiv check's tile scan_in pins (pending row).
+- The clock slew of 84.8 ps at TT on 8 clock pins (limit 60), and the tiles' share of the top's IR drop (section 9).
+- A whole ``signoff run`` with its record on a routed database of this flow, flat timing on it, and ``make signoff``
+  from a clean checkout.

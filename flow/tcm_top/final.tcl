@@ -2,7 +2,7 @@
 # final.tcl : top fill, final database, netlist and parasitics
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1
-set input_db 6_eco.odb
+set input_db $::env(TOP_FINAL_DB).odb
 source $::env(TOP_FLOW)/setup.tcl
 set_propagated_clock [all_clocks]
 

@@ -18,21 +18,22 @@ doc/models.rst and the integration notes doc/integration.rst.
 The design is **not signed off**. The tile `tcm_tile` is signed off: its whole `signoff run` at 1adced4, on the
 routed database of run f1, ends in SIGNOFF PASS with its figures recorded in runs/signoff.csv (runs/tile_signoff.rst).
 
-The top `tcm_top` has had its first whole pass, however dirty (run r3, runs/top_route.rst sections 6 and 7):
-placement s2w, a clock tree with balanced branches, a global route with no overflow, a detailed route bounded to
-seven iterations that left 3,585 violations, the final stage, the stream, and a whole `signoff run`, which had reported
-every check but routing when this landed and fails several (runs/top_route.rst section 7).
-3,482 of the route's violations lie in one 16 x 40 um spot at the spine's bottom west corner, where the placer had
-put all eight lanes' 16-to-1 write selections from the landing FIFOs; its 83 LVS shorts come from the route's
-shorts, and the detours there lengthen its worst setup path (-0.533 ns at SS), from a landing FIFO to a lane
-buffer. Its hold misses (-0.046 ns at FF) are chain paths into SI pins. Run r4 (976d081) screens that corner during global placement and moves failing chain hops onto nets of their own before hold
-repair: at global route it reads setup -0.117 ns and hold -0.027 ns with no overflow, and the spot's cell density
-fell from 57-75% to 15-49% (runs/top_route.rst section 8). Its detailed route ended with **no violation** after seven
-iterations (1 h 33 min), and its final stage reads setup -0.231 ns and hold -0.069 ns on the flow's extraction, with
-the worst paths in the AXI slave and at the vector core's response port instead of the lane writes. Its whole
-`signoff run` had not ended at this landing; so far its LVS check finds no short and its gate-level runs pass.
-Every open item of the top stands in signoff/pending with its figure and cause; the rows describe r3, except
-that LVS has no row, since r4's run passes it.
+The top `tcm_top` has been carried to GDS and judged by sign-off, and fails several checks (runs/top_route.rst
+sections 7 to 10). Run r4 (976d081) routed with no router violation. Sign-off on r4 passes lvs, routing, grid,
+power, placement, structure, crossings, gatesim and the function checks, and fails on timing (setup -0.231 ns and
+hold -0.069 ns at SS), port skew (0.186 ns against 0.056), the test_mode net's slew and 41 outputs without a buffer,
+static IR drop (6.0% against 2%, at the lane buffers), and the rtl check, whose cause is synthesis merging equal
+flip-flops (section 9). The ECO stages of 9a42a09 (`make top-eco top-eco-route`) take r4's route, delay early clock
+leaves, repair the test_mode net, setup and hold, and route the design again (run r4e, section 10).
+The ECO's route ended with no violation, but its final stage reads setup -0.318 ns and hold -0.304 ns on the flow's
+extraction, worse than r4: the full route changed wires that the ECO had left alone, and a delayed clock leaf was
+clocked 430 ps after the launch reference at the fast corner (section 10). `make top-final` therefore takes the plain route, and `TOP_ECO=1`
+the ECO's.
+Run r5 (90f7e21) carries the fixes ahead of the route into a full pass: flip-flops kept apart in synthesis, which
+brings the rtl check on r5's placed netlist from 7,225 differing next states to 50, M5 straps over the lane buffers,
+and a buffer on each logic-driven output (section 11). It placed with setup -0.272 ns (r4: -0.147), reached global
+route with setup -0.058 ns and hold -0.048 ns and no overflow (r4: -0.117 and -0.027), and was in detailed routing
+at this landing. Every open item of the top stands in signoff/pending with its figure and cause.
 
 ![routed top, spine bottom](runs/tcm_top_route_zoom.png)
 
@@ -63,10 +64,11 @@ coverage and mutants on every landing.
 | Channels between tiles | at most 12 um | 10.80 um widest | 21bca5a, run s2w, `make check-targets-top` | met |
 | Scan shift through every chain | every chain | tile: 4 of 4 chains; top on r3's final netlists (tiles as their final netlists): 40 of 40 chains and all 44,806 scan flip-flops on a chain | 3e639e8 (tile); 7ec059a, run r3, `make check-scan-top` | met on r3's final netlists |
 | Four-state control outputs after reset | none unknown | tile 4 of 4; top 15 of 15 | 3e639e8 (tile), b55aa15 (top), `make check-xprop-*` | met |
-| Top setup and hold, every mode and corner (sign-off) | no negative slack | r3 (routed with 3,585 violations): setup -0.533 ns at SS (805 endpoints), -0.036 ns at TT; hold -0.046 ns at FF (162 endpoints), -0.043 at SS, -0.033 at TT. r4 (routed clean): flow's extraction -0.231 ns setup, -0.069 ns hold, not yet judged by sign-off | r3: 77e42bf `signoff run`; r4: 976d081 flow, 7ec059a final (runs/top_route.rst sections 7, 8) | open |
-| Flat timing across both levels | closes in every mode | r3, sign-off parasitics: func slow setup -533.4 ps, hold -43.2 ps; func fast setup +106.4 ps, hold -46.3 ps; shift slow setup -5.6 ps, hold -43.2 ps; shift fast setup +445.4 ps, hold -46.3 ps; paths across the tiles' edges -105.1 ps setup at func slow | 7ec059a `make flat-timing` on r3's whole run | open |
-| Static IR drop | 1% tile, 2% top, 3% total | tile 0.323% at 28.7 mW; top: r3's run could not count the clock buffers' current (their supply pins were on no net, fixed in 7ec059a) | 1adced4, tile `signoff run`; r3 | tile met; top open |
-| DRC and LVS | clean | tile: drc and lvs pass; top r3: drc 11 of 14 items fail and lvs finds 83 shorts, all from its bounded route; top r4: no router violation, and its run's lvs finds no short (7 of 8 items; the 8th was r3's pending row, now removed); its drc not yet judged | 1adced4, tile `signoff run`; r3, r4 (runs/top_route.rst sections 7, 8) | tile met; top open |
+| Top setup and hold, every mode and corner (sign-off) | no negative slack | r4 (routed clean): setup -0.2306 ns at SS (481 endpoints), -0.0150 ns at TT, -0.0254 ns at SS in shift mode; hold -0.0688 ns at SS, -0.0387 at TT, -0.0233 at FF, output hold -0.0018 ns at FF. r4e (ECO of 9a42a09, flow's extraction, not judged by sign-off): setup -0.318 ns, hold -0.304 ns | r4: 7ec059a final, `signoff run --only timing,...` at 8a5d854 (runs/top_route.rst section 9); r4e: section 10 | open |
+| Flat timing across both levels | closes in every mode | r4, sign-off parasitics: func slow setup -230.6 ps, hold -68.8 ps; func fast setup +77.5 ps, hold -23.3 ps; shift slow setup -25.4 ps; shift fast setup +483.4 ps; paths across the tiles' edges -126.2 ps setup at func slow, hold +11.3 ps or more | 9a42a09 `make flat-timing` on r4 (runs/top_route.rst section 9) | open |
+| Static IR drop | 1% tile, 2% top, 3% total | tile 0.323% at 28.7 mW; top r4: 6.04% on VDD and 6.14% on VSS, worst at the lane buffers (one M5 strap of each supply crosses each), tiles' pins up to 4.6% | 1adced4, tile `signoff run`; r4 (runs/top_route.rst section 9) | tile met; top open |
+| DRC and LVS | clean | tile: drc and lvs pass; top r3: drc 11 of 14 items fail and lvs finds 83 shorts, all from its bounded route; top r4: no router violation, the routing check passes and lvs finds no short; drc not yet run on r4 or later | 1adced4, tile `signoff run`; r3, r4 (runs/top_route.rst sections 7 to 9) | tile met; top open |
+| Port registers near the mean clock arrival (sign-off) | within 5% of the period (0.056 ns) | r4: 0.186 ns at SS (468 of 2,131 port registers over), 0.135 at TT, 0.109 at FF | r4 (runs/top_route.rst section 9) | open |
 | Spine cross-sections | below 70% of tracks | 72.5% at the south band's top edge in the spine; 65.4% beside the keep-out; at most 64% elsewhere | bd641a8, run r2 global route, `make bus-plan` (doc/bus_plan.rst) | missed at one cross-section |
 
 ## Tools
@@ -82,7 +84,7 @@ Icarus Verilog, KLayout, Python 3 and, for `make model` only, rumur (Debian pack
 | `make bench` | builds the testbench with Verilator and runs every run of tb/runs.txt |
 | `make model` | runs both Murphi models (outside CI) |
 | `make tile-place`, `make top-place` | synthesis, floorplan, power grid and placement of a level |
-| `make top-cts top-route top-final` | the top's clock tree, routing, final database and stream |
+| `make top-cts top-route top-eco top-eco-route top-final` | the top's clock tree, routing, the timing ECO on the routed database and its route, final database and stream |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's own scripts (scripts/signoff.sh) |
 | `make bus-plan` | spine cross-sections from the top's global route |
 | `make tile-budgets` | the tile's port budgets at every position in the top (doc/tile_budgets.rst) |
