@@ -84,7 +84,7 @@ Icarus Verilog, KLayout, Python 3 and, for `make model` only, rumur (Debian pack
 | `make bench` | builds the testbench with Verilator and runs every run of tb/runs.txt |
 | `make model` | runs both Murphi models (outside CI) |
 | `make tile-place`, `make top-place` | synthesis, floorplan, power grid and placement of a level |
-| `make top-cts top-route top-eco top-eco-route top-final` | the top's clock tree, routing, the timing ECO on the routed database and its route, final database and stream |
+| `make top-cts top-route top-final` | the top's clock tree, routing, final database and stream; with `TOP_ECO=1` the final stage takes the timing ECO on the routed database (`top-eco`, `top-eco-route`) |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's own scripts (scripts/signoff.sh) |
 | `make bus-plan` | spine cross-sections from the top's global route |
 | `make tile-budgets` | the tile's port budgets at every position in the top (doc/tile_budgets.rst) |
