@@ -354,13 +354,13 @@ and had not ended when this record was written. Its log then read:
 
 r4's whole run of section 8 ended with the session, after its log had reported the checks listed there. Its
 remaining checks were run on the same final database (flow of 7ec059a) with ``signoff run signoff/tcm_top.toml
---only timing,routing,grid,ir,power,antenna -j 8`` from a checkout at 8a5d854, in 9,223 s. The routing check had
-not ended when this record was written.
+--only timing,routing,grid,ir,power,antenna -j 8`` from a checkout at 8a5d854, in 10,103 s.
 
 .. code-block:: text
 
    PASS  power (4 of 4), grid (7 of 7), parasitics (3 of 3), corners (11 of 11), sdc (23 of 23),
          exceptions (3 of 3), constrained (19 of 19)
+   FAIL  routing      6 of 7 items: only its pending row, written for r3's bounded route (row removed)
    N/A   antenna      the kit has no antenna rules
    OPEN  slack        28 of 39 items: setup/func/SS -0.2306 ns (481 of 28,379 endpoints, -18.92 ns in all),
                       setup/func/TT -0.0150 ns, setup/shift/SS -0.0254 ns (an APB to core crossing path);
@@ -406,8 +406,9 @@ inputs are equal: the core reset synchronizer's two stages into the north one's,
 copies into one (tile_rst_n 8 to 1, tile_gq_slot 40 to 5, tile_dma_upper 16 to 2) and the load and store stations'
 fields, 103 flip-flops in all. The check pairs registers by name and by their next states. With the core reset
 merged, every register reset by it has an unpaired input, which accounts for most of the 7,225 differing next
-states and for the differing outputs (vc_gather_ready, vc_ls_ready). The names themselves, for example the RTL's ``cfg_hash``
-against ``u_apb_regs.cfg_hash[0]``, are aliases of one flip-flop and do not fail the check. A synthesis of the
+states and for the differing outputs (vc_gather_ready, vc_ls_ready). The names themselves, for example the RTL's
+``cfg_hash`` against ``u_apb_regs.cfg_hash[0]``, are aliases of one flip-flop and do not fail the check. A
+synthesis of the
 same RTL with every flip-flop kept out of merging passed the rtl check (6 of 6 items, 221 s), and a random
 comparison of RTL and r4's synthesized netlist (3 x 20,000 cycles of 512 streams) found no difference. That
 synthesis setting is flow/tcm_top/keep_registers.tcl (section 11).
@@ -438,7 +439,7 @@ stage
 These figures use the extraction for every net that the stage left alone and placement estimates for the rest;
 they are no sign-off. The worst remaining path runs from the port axi_awaddr[13] into u_axi_slave.write_bank[1].
 The port-register test of this first version compared the timer's names with the database's escaped ones, so it
-found only 4 of the leaves with port registers; the fix came after r4e's run (section 12).
+found only 4 of the leaves with port registers; the fix (fdecc79) came after r4e's run.
 
 With the unchanged nets' wires kept, the detailed router routed every net along its guide over the old wires (1.9
 million violations at 40% of its first iteration) and twice ended in a segmentation fault, once in the repair
@@ -461,13 +462,14 @@ The ECO made the route worse, and its own figures before routing (-96.2 ps, -2.2
   ``u_apb_regs.hold_hash``, which no repair touched, lost 152 ps.
 - The worst hold paths end on ``clkbuf_leaf_502_clk``, which the ECO delayed by six buffers for the setup of
   ``vc_resp_ready`` paths. Legalized, the first of them stands 23 um from the leaf, and its stage from the branch's
-  repair buffer ``wire8268`` (about 170 um away) takes 239 ps at the fast corner, so the leaf's registers are clocked at
-  835.6 ps there against a launch reference of 405.4 ps. The hold repair had timed the new chain nets without
-wires.
+  repair buffer ``wire8268`` (about 170 um away) takes 239 ps at the fast corner, so the leaf's registers are
+  clocked at 835.6 ps there against a launch reference of 405.4 ps. The hold repair had timed the new chain nets
+  without wires.
 
 The ECO is therefore left out of the default flow: ``make top-final`` takes the route, and ``TOP_ECO=1`` takes the
-ECO's route (flow/top.mk). A second version needs the delay chains placed where the leaf stands and timed
-with their routed wires, and a route that keeps the wires of unchanged nets. r4e was not judged by sign-off.
+ECO's route (flow/top.mk). A second version needs the delay chains placed where the leaf stands and timed with
+their routed wires, and a route that keeps the wires of unchanged nets. r4e was not judged by sign-off: a drc run on
+its stream was stopped after 34 of its 308 windows, because it could not end before this record.
 
 11 Run r5: the next full pass
 =============================
@@ -480,15 +482,17 @@ Commit 90f7e21 answers what r4's sign-off found in the flow ahead of the route:
 - port_buffers.tcl buffers each output that a gate other than an inverter or a buffer drives (41 in r4). It runs
   before global placement, and in the ECO.
 
-Run r5 (``make top-final TOP_ROUTE_KEEP_DRC=1`` in a build folder of its own, tiles as in r4) placed in 1,449 s.
+Run r5 (``make top-final TOP_ROUTE_KEEP_DRC=1`` in a build folder of its own, tiles as in r4, started with the
+ECO in the final stage's chain as 90f7e21 had it) placed in 1,449 s, with setup -271.7 ps (TNS -11.4 ns) on a path
+from ``u_retire.ring_empty`` to ``u_apb_regs.cfg_hash`` through four long-wire buffers, against r4's -147.1 ps.
 ``signoff run --only rtl,size -D stage=4_place`` on r5's placed database (configuration of 90f7e21) passes size
 (47,229 cells) and finds 4 differing outputs (axi_bid[3:0]) and 50 differing next states of 12,383 registers,
 against 13 and 7,225 on r4. 127 RTL registers, among them the load and store front's credit counters, and two
 netlist registers that the flow made from the write response queue's identifiers still find no partner; these
-were not traced further. Its clock tree stage read setup -294.6 ps (TNS -99.8 ns) and hold -72.0 ps, and its global route, after
-repair, setup -58.1 ps (TNS -0.46 ns) and hold -47.9 ps with no overflow (1,610,563 um of wire), against r4's
--116.9 ps and -26.5 ps. Its detailed route was in its second iteration at this record (24,643 violations after the
-first), and its stages from the ECO on had not run.
+were not traced further. Its clock tree stage read setup -294.6 ps (TNS -99.8 ns) and hold -72.0 ps, and its
+global route, after repair, setup -58.1 ps (TNS -0.46 ns) and hold -47.9 ps with no overflow (1,610,563 um of wire),
+against r4's -116.9 ps and -26.5 ps. Its detailed route was in its second iteration at this record (24,643
+violations after the first).
 
 12 Open
 =======
