@@ -398,6 +398,10 @@ run f1), from a checkout at 9a42a09:
 Flat timing gives the top's own worst paths (-230.6 ps setup, -68.8 ps hold), so the tiles' views hide nothing
 there. Paths that cross a tile's edge miss setup by 126.2 ps at the slow corner and meet hold by 11.3 ps or more.
 
+``make check-scan-top`` on r4's final netlists (tiles as their final netlists, from the final stage of r4's route
+rebuilt with final.tcl of c9f31aa, whose figures equal r4's) passes 41 of 41 in 1,529 s: each of the 40 chains
+shifts its pattern through, and all 44,806 scan flip-flops are on a chain.
+
 The equiv check's pending row was tried again with signoff 1.6d: an [[inserted]] entry ``u_tile_*/scan_in*``
 still stops the check with "matches no port of the final netlist", so the row stays.
 

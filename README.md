@@ -62,7 +62,7 @@ coverage and mutants on every landing.
 | Tile utilization | 54% | 54.0% at floorplan, 54.57% placed | 7bd2ae2 `make check-targets-tile`; run p11 | met |
 | SLVT share | at most 32% per level | tile 6.0%; top 11.9% | 7bd2ae2 (tile), 21bca5a run s2w (top), `make check-targets-*` | met at placement |
 | Channels between tiles | at most 12 um | 10.80 um widest | 21bca5a, run s2w, `make check-targets-top` | met |
-| Scan shift through every chain | every chain | tile: 4 of 4 chains; top on r3's final netlists (tiles as their final netlists): 40 of 40 chains and all 44,806 scan flip-flops on a chain | 3e639e8 (tile); 7ec059a, run r3, `make check-scan-top` | met on r3's final netlists |
+| Scan shift through every chain | every chain | tile: 4 of 4 chains; top on r4's final netlists (tiles as their final netlists): 40 of 40 chains and all 44,806 scan flip-flops on a chain (r3 likewise) | 3e639e8 (tile); d1ea632, run r4, `make check-scan-top` (runs/top_route.rst section 9) | met on r4's final netlists |
 | Four-state control outputs after reset | none unknown | tile 4 of 4; top 15 of 15 | 3e639e8 (tile), b55aa15 (top), `make check-xprop-*` | met |
 | Top setup and hold, every mode and corner (sign-off) | no negative slack | r4 (routed clean): setup -0.2306 ns at SS (481 endpoints), -0.0150 ns at TT, -0.0254 ns at SS in shift mode; hold -0.0688 ns at SS, -0.0387 at TT, -0.0233 at FF, output hold -0.0018 ns at FF. r4e (ECO of 9a42a09, flow's extraction, not judged by sign-off): setup -0.318 ns, hold -0.304 ns | r4: 7ec059a final, `signoff run --only timing,...` at 8a5d854 (runs/top_route.rst section 9); r4e: section 10 | open |
 | Flat timing across both levels | closes in every mode | r4, sign-off parasitics: func slow setup -230.6 ps, hold -68.8 ps; func fast setup +77.5 ps, hold -23.3 ps; shift slow setup -25.4 ps; shift fast setup +483.4 ps; paths across the tiles' edges -126.2 ps setup at func slow, hold +11.3 ps or more | 9a42a09 `make flat-timing` on r4 (runs/top_route.rst section 9) | open |
