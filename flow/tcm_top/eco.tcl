@@ -19,24 +19,13 @@ set_global_routing_layer_adjustment M6-$top_layer 0.10
 # Extracted parasitics
 # ============================================================================
 
-# As in final.tcl: one set of rules, read by each corner.
-define_process_corner -ext_model_index 0 X
-proc eco_extract {name} {
-  global build platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/$name.spef
-  }
-}
-
 proc eco_summary {label} {
   utl::info FLW 580 [format "%s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)." $label \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 }
 
-eco_extract 6_eco_routed
+extract_corners 6_eco_routed
 eco_summary "Routed, extracted"
 
 # ============================================================================
@@ -274,15 +263,15 @@ check_placement -verbose
 # Routing of the changed nets
 # ============================================================================
 
+# The incremental global route finds the changed nets itself, and
+# eco_route.tcl removes every signal wire, so the changed nets are only
+# counted here.
 set after [eco::snapshot]
 set rerouted 0
 dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    incr rerouted
   }
-  incr rerouted
 }
 utl::info FLW 585 "$rerouted nets changed and are routed again."
 global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco_route.tcl : detailed route of the nets that the ECO changed
+# eco_route.tcl : detailed route of the ECO's database
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1
 set input_db 6_eco_groute.odb
@@ -21,20 +21,4 @@ foreach net [$block getNets] {
 }
 utl::info FLW 589 "Wires of $removed nets removed."
 
-set top_layer $::env(TOP_MAX_LAYER)
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-detailed_route \
-  -output_drc           $build/reports/6_eco_drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose              1
-report_design_area
-write_db $build/6_eco.odb
-
-set violations [route_violations $build/reports/6_eco_drc.rpt]
-if {$violations > 0} {
-  if {$::env(TOP_ROUTE_KEEP_DRC) eq "1"} {
-    utl::warn FLW 586 "ECO route left $violations violations; kept (TOP_ROUTE_KEEP_DRC=1)."
-  } else {
-    utl::error FLW 587 "ECO route left $violations violations."
-  }
-}
+route_detail 6_eco

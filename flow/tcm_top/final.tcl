@@ -60,16 +60,7 @@ write_verilog -remove_cells $physical_only $build/final.v
 # Parasitics
 # ============================================================================
 
-# The kit has one set of extraction rules, so both corners read the same
-# SPEF, each by its own read_spef. The platform gives M8 and M9 no
-# resistance, which matters only to an analysis of the supply mesh, and
-# extraction covers signal nets alone.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/7_final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/7_final.spef
-}
+extract_corners 7_final
 
 # ============================================================================
 # Reports

@@ -71,10 +71,47 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*}
 # Reports
 # ============================================================================
 
-# The violations in a detailed router's report.
-proc route_violations {report} {
+# Extracts the routed design into NAME.spef and reads it at both corners.
+# The kit has one set of extraction rules, so both corners read the same
+# SPEF, each by its own read_spef. The platform gives M8 and M9 no
+# resistance, which matters only to an analysis of the supply mesh, and
+# extraction covers signal nets alone. Once a session.
+proc extract_corners {name} {
+  global build platform
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/$name.spef
+  }
+}
+
+# Routes in detail on M2 to the top layer (clocks from M4), along the guides
+# in the database, and writes NAME.odb. The stage fails while the router
+# leaves any violation, unless TOP_ROUTE_KEEP_DRC is 1: then the routed
+# database goes on to the final stage and to sign-off, whose drc check fails
+# on the same spots.
+proc route_detail {name {end_iter 64}} {
+  global build
+  set top_layer $::env(TOP_MAX_LAYER)
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  set report $build/reports/${name}_drc.rpt
+  detailed_route \
+    -droute_end_iter      $end_iter \
+    -output_drc           $report \
+    -drc_report_iter_step 5 \
+    -verbose              1
+  report_design_area
+  write_db $build/$name.odb
+
   set channel [open $report]
   set violations [regexp -all -line {^violation type} [read $channel]]
   close $channel
-  return $violations
+  if {$violations > 0} {
+    if {$::env(TOP_ROUTE_KEEP_DRC) eq "1"} {
+      utl::warn FLW 542 "Detailed route to $name left $violations violations; kept (TOP_ROUTE_KEEP_DRC=1)."
+    } else {
+      utl::error FLW 541 "Detailed route to $name left $violations violations."
+    }
+  }
 }
