@@ -24,6 +24,7 @@ DMA credits                 2      8       ``u_dma_credit_station_t``           
 Weights                     12     1       ``u_weights_station``                APB registers to all tiles
 Read data, write acks       130    1       ``u_north_station``, spine centre    retire to the AXI slave
 Read buffer credit          1      1       ``u_rb_credit_station``              AXI slave to retire
+Idle flag                   1      1       ``u_idle_station``, spine centre     AXI slave to the APB registers
 Scan                        8      8       top flip-flops at the scan pins      scan pins to tile *t*
 ==========================  =====  ======  ===================================  ==================================
 

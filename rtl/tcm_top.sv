@@ -145,7 +145,38 @@ module tcm_top
 
   // Every gather and load/store holds a ring slot from its handshake to its
   // response, so an empty ring also means empty fronts, sorter and stations.
-  assign drained = ring_empty & dma_idle;
+  //
+  // The AXI slave's idle flag is made in the north band and used by the APB
+  // registers in the south-west, so it crosses the die through a station of
+  // its own (run r5 missed setup by 229 ps on the combined path). The flag
+  // is then a cycle old: it says that the slave saw the hold and had nothing
+  // in flight in the cycle before. The slave takes no address while its own
+  // copy of the hold is set, and that copy is the hold of the cycle before,
+  // so a commit is applied only once the hold has stood for a cycle as well
+  // (hold_seen). Then the slave took no address in either cycle and is still
+  // idle when the commit is applied.
+  logic dma_idle_seen;
+  logic hold_seen;
+
+  tcm_station #(
+    .WIDTH      (1),
+    .VALID_BITS (1)
+  ) u_idle_station (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (dma_idle),
+    .q     (dma_idle_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      hold_seen <= 1'b0;
+    end else begin
+      hold_seen <= cfg_hold;
+    end
+  end
+
+  assign drained = ring_empty & dma_idle_seen & hold_seen;
 
   tcm_apb_regs u_apb_regs (
     .apb_pclk       (apb_pclk),
