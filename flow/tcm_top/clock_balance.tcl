@@ -20,6 +20,13 @@ namespace eval cb {
   # A lift only feeds a head from a net with a pin within this many um.
   variable radius 30.0
   variable serial 0
+  # Expected change of a sink's arrival from the placement estimate to the
+  # routed tree, in ps: {south north}, for the sinks below the root's
+  # children that lie south and north of the root. Empty: none. Set by
+  # cts.tcl.
+  variable drift {}
+  variable drift_of
+  array set drift_of {}
 }
 
 # Late arrival in ps of the rising clk edge at an instance pin, or "".
@@ -145,13 +152,62 @@ proc cb::heads {} {
   return $heads
 }
 
+# The drift expected at a pin once the tree is routed (see drift above):
+# the side of the root on which the root's child above the pin stands. The
+# root is the first cell from the clk port that feeds two tree cells or
+# more. Kept for each net.
+proc cb::route_drift {iterm} {
+  variable drift
+  variable drift_of
+  if {$drift eq ""} {
+    return 0.0
+  }
+  lassign $drift south north
+  set net  [$iterm getNet]
+  set name [$net getName]
+  if {[info exists drift_of($name)]} {
+    return $drift_of($name)
+  }
+  # the tree cells from the pin's driver up to the port
+  set chain {}
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst  [$driver getInst]
+    set input [clock_input $inst]
+    if {$input eq ""} break
+    set chain [linsert $chain 0 $inst]
+    set net [$input getNet]
+  }
+  set value 0.0
+  for {set i 0} {$i < [llength $chain] - 1} {incr i} {
+    set inst  [lindex $chain $i]
+    set cells 0
+    foreach load [loads [[$inst getFirstOutput] getNet]] {
+      set other [$load getInst]
+      if {[is_buffer $other] || [is_gate $other]} {
+        incr cells
+      }
+    }
+    if {$cells >= 2} {
+      set child [lindex $chain [expr {$i + 1}]]
+      set below [expr {[lindex [$child getLocation] 1] < [lindex [$inst getLocation] 1]}]
+      set value [expr {$below ? $south : $north}]
+      break
+    }
+  }
+  set drift_of($name) $value
+  return $value
+}
+
+# Mean arrival of a list of pins, each with its expected drift.
 proc cb::mean {iterms} {
   set sum 0.0
   set count 0
   foreach iterm $iterms {
     set arrival [arrival $iterm]
     if {$arrival eq ""} continue
-    set sum [expr {$sum + $arrival}]
+    set sum [expr {$sum + $arrival + [route_drift $iterm]}]
     incr count
   }
   if {$count == 0} {
@@ -263,8 +319,60 @@ proc cb::lift {target threshold limit estimate} {
   return $count
 }
 
+# A leaf buffer that clocks registers and also feeds a clock gate or another
+# buffer is one head, and the mean of its sinks mixes registers a gate and a
+# subtree apart. In run r5 clkbuf_leaf_330_clk clocked seven registers and a
+# gate: its mean, 774.8 ps, took one delay buffer, and the seven registers
+# stayed at 717 ps, against a target of 817 (u_apb_regs.cfg_hash, on the
+# worst setup path). Each such buffer's own registers move to a buffer of
+# its master on its net, at their centre, which makes them a head of their
+# own. Returns the number of buffers added.
+proc cb::split {} {
+  variable serial
+  set block [ord::get_db_block]
+  set count 0
+  foreach head [heads] {
+    if {![is_buffer $head]} continue
+    set net [[$head getFirstOutput] getNet]
+    set direct {}
+    set others 0
+    foreach load [loads $net] {
+      set inst [$load getInst]
+      if {[is_buffer $inst] || [is_gate $inst] || [is_tile $inst]} {
+        incr others
+      } else {
+        lappend direct $load
+      }
+    }
+    if {$others == 0 || [llength $direct] == 0} continue
+    set sum_x 0
+    set sum_y 0
+    foreach load $direct {
+      lassign [$load getAvgXY] - x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name   clock_split_$serial
+    incr serial
+    set buffer [odb::dbInst_create $block [$head getMaster] $name]
+    set own    [odb::dbNet_create $block ${name}_net]
+    $own setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $own
+    foreach load $direct {
+      $load disconnect
+      $load connect $own
+    }
+    $buffer setLocation [expr {$sum_x / [llength $direct]}] [expr {$sum_y / [llength $direct]}]
+    $buffer setPlacementStatus PLACED
+    incr count
+    utl::info FLW 569 "Clock branch [$head getName]: its [llength $direct] registers moved to $name, beside $others tree cells."
+  }
+  return $count
+}
+
 # Puts a chain of count buffers in front of a tree cell's clock input, at the
-# cell's place, and returns them.
+# # cell's place, and returns them.
 proc cb::insert_delay {input count master prefix} {
   variable serial
   set block [ord::get_db_block]
@@ -324,7 +432,8 @@ proc cb::gated_mean {} {
   return [mean $sinks]
 }
 
-# Reports the spread of the registers' arrivals and returns their mean.
+# Reports the spread of the registers' arrivals, each with its expected
+# drift, and returns their mean.
 proc cb::spread {label estimate} {
   eval $estimate
   worst_slack -max
@@ -333,9 +442,10 @@ proc cb::spread {label estimate} {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[[$inst getMaster] isBlock]} continue
     regexp {[^/]+$} [get_full_name $pin] port
-    set arrival [arrival [$inst findITerm $port]]
+    set iterm   [$inst findITerm $port]
+    set arrival [arrival $iterm]
     if {$arrival ne ""} {
-      lappend arrivals $arrival
+      lappend arrivals [expr {$arrival + [route_drift $iterm]}]
     }
   }
   set arrivals [lsort -real $arrivals]

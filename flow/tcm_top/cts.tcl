@@ -124,6 +124,19 @@ source $::env(TOP_FLOW)/flow_timing.tcl
 # registers' mean, which a lift of one or two buffer stages can reach.
 source $::env(TOP_FLOW)/clock_balance.tcl
 set estimate {estimate_parasitics -placement}
+
+# Routed, the tree of run r5 clocked the registers up to y 250 um later
+# than this stage's estimate, by 39 to 74 ps (means of 25 to 100 um bands),
+# and those from y 275 um up earlier, by 11 to 30 ps, so that the north band
+# came out about 70 ps ahead of the south band (runs/top_route.rst section
+# 13). The root stood at y 320 um with its two children at 293 and 343 um.
+# The balance counts each sink with the drift of its half of the tree: the
+# side of the root on which the root's child above it stands.
+set cb::drift {50.0 -20.0}
+utl::info FLW 571 "Clock drift expected from routing: +50 ps below the root's southern child, -20 ps below its northern one."
+
+set split [cb::split]
+utl::info FLW 572 "$split leaf buffers that also feed tree cells gave their registers a buffer of their own."
 cb::spread built $estimate
 set target [cb::gated_mean]
 utl::info FLW 565 [format "Clock branches balanced to %.1f ps." $target]
@@ -237,7 +250,7 @@ report_clock_balance stdout
 # the slow corner. The walk goes up the tile's branch through buffers only.
 set south_mean [lindex [register_spread [south_registers] slow] 1]
 lassign [tile_clock_path slow] inside_min inside_max
-set target [expr {$south_mean - ($inside_min + $inside_max) / 2}]
+set target [expr {$south_mean + [lindex $cb::drift 0] - ($inside_min + $inside_max) / 2}]
 
 set moves {}
 foreach tile [$block getInsts] {
@@ -245,7 +258,8 @@ foreach tile [$block getInsts] {
   set pin     [$tile findITerm clk]
   set driver  [[$pin getNet] getFirstOutput]
   set arrival [clock_arrival [get_pins [[$driver getInst] getName]/A] slow]
-  set stage   [expr {[clock_arrival [get_pins [$tile getName]/clk] slow] - $arrival}]
+  # the drift expected at the tile's clk pin once routed
+  set stage   [expr {[clock_arrival [get_pins [$tile getName]/clk] slow] - $arrival + [cb::route_drift $pin]}]
   set feed    [[[$driver getInst] findITerm A] getNet]
   set best    [list [expr {abs($arrival + $stage - $target)}] ""]
   while {1} {
