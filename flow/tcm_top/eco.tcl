@@ -218,12 +218,7 @@ utl::info FLW 588 "$buffered outputs driven by logic buffered."
 # Electrical repair
 # ============================================================================
 
-# The SDC holds test_mode low, and the repairs then leave its net alone: in
-# run r3 it reached 559 pins with a slew of 1.99 ns. Case analysis is lifted
-# for this repair only.
-unset_case_analysis [get_ports test_mode]
-repair_design
-set_case_analysis 0 [get_ports test_mode]
+repair_design_lifted
 
 # ============================================================================
 # Setup and hold

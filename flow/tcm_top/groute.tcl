@@ -42,7 +42,7 @@ global_route \
 # worst path unchanged at -160 ps. Both repairs are bounded, and the last
 # misses are left to an ECO on the routed database.
 estimate_parasitics -global_routing
-repair_design
+repair_design_lifted
 repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 200 -verbose
 
 # As after the tree, hold keeps 10 ps for flat timing, and the kit's delay

@@ -84,7 +84,7 @@ foreach net [lindex [core_reset_tree $block] 0] {
 }
 
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_design_lifted -slew_margin 10 -cap_margin 10 -verbose
 
 # With the padding, a few dense spots of the south band (the response
 # registers, the APB corner) had no free site within the default 500 sites

@@ -68,6 +68,19 @@ source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*}
 
 # ============================================================================
+# Repair
+# ============================================================================
+
+# repair_design with test_mode's case analysis lifted. The SDC holds
+# test_mode low, so its net and the gates behind it count as constant and
+# are left alone (run r5: 2.7 ns of slew at SS behind its inverter).
+proc repair_design_lifted {args} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# ============================================================================
 # Reports
 # ============================================================================
 
