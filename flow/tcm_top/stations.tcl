@@ -345,15 +345,63 @@ proc fence_bands {block rows_y0 rows_y1} {
     lappend frontier $inst
   }
   set rank  [dict create south 0 landing 1 north 2 spine 3 lowspine 3]
+  set order [list apply {{rank label a b} {
+    expr {[dict get $rank [dict get $label [$a getId]]] - [dict get $rank [dict get $label [$b getId]]]}
+  }} $rank]
+
+  # Cells first take the label of the nearest flip-flop that drives them,
+  # through output nets only, and a station passes its label to its own
+  # buffers and inverters alone. Spread both ways, the AXI slave's copy of
+  # the hash claimed, through the gate at its D pin, the gates that share
+  # that gate's input, and in run r6's first placement a gather front path
+  # ran to the north band and back (-533 ps).
   set level 0
   while {[llength $frontier]} {
     set next {}
-    set frontier [lsort -command [list apply {{rank label a b} {
-      expr {[dict get $rank [dict get $label [$a getId]]] - [dict get $rank [dict get $label [$b getId]]]}
-    }} $rank $label] $frontier]
-    foreach inst $frontier {
+    foreach inst [lsort -command [list {*}$order $label] $frontier] {
       set tag [dict get $label [$inst getId]]
       if {$tag in {spine lowspine} && $level > 0} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
+            [llength [$net getITerms]] > 40} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          set master [$neighbour getMaster]
+          if {[dict exists $label [$neighbour getId]] || [$master isBlock] || [$master isSequential] ||
+              [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
+            continue
+          }
+          if {$tag in {spine lowspine} && ![regexp {^(BUF|INV)} [$master getName]]} {
+            continue
+          }
+          dict set label [$neighbour getId] $tag
+          lappend next $neighbour
+        }
+      }
+    }
+    set frontier $next
+    incr level
+  }
+
+  # The rest (cells behind the ports and the tiles' pins) take the label of
+  # the nearest labelled cell, through nets in both directions. Of the
+  # spine's cells only the flip-flops pass their label on.
+  set frontier {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $label [$inst getId]]} {
+      lappend frontier $inst
+    }
+  }
+  while {[llength $frontier]} {
+    set next {}
+    foreach inst [lsort -command [list {*}$order $label] $frontier] {
+      set tag [dict get $label [$inst getId]]
+      if {$tag in {spine lowspine} && ![[$inst getMaster] isSequential]} {
         continue
       }
       foreach iterm [$inst getITerms] {
@@ -376,7 +424,6 @@ proc fence_bands {block rows_y0 rows_y1} {
       }
     }
     set frontier $next
-    incr level
   }
 
   # Every movable cell is fenced. Cells left to the rest of the die were
