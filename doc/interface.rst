@@ -311,7 +311,9 @@ Counted from the rise of the reset input, each ready output of the domain is low
 of its clock and can be high from the third. A request offered from the release on, whose ready no other condition
 holds low, is therefore taken at the third edge. The AXI slave is the exception. Its synchronizer has a third stage
 in the north band, next to the AXI pins, so ``axi_awready``, ``axi_wready`` and ``axi_arready`` are also low at the
-third edge and can be high from the fourth, where an AXI request offered from the release on is taken. An APB staging write whose setup phase is at the first edge takes
+third edge and can be high from the fourth, where an AXI request offered from the release on is taken. With
+``test_mode`` = 1 no synchronizer stage is left, so every ready, the AXI slave's included, can be high from the first
+rising edge after the reset input rises, where a request offered from the release on is taken. An APB staging write whose setup phase is at the first edge takes
 one wait state and completes at the third, and one whose setup phase is at the second edge completes at the third
 with no wait state.
 

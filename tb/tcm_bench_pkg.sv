@@ -1156,6 +1156,18 @@ package tcm_bench_pkg;
       end
       return build_gather(1'b0, mark);
     endfunction
+
+    // all eight elements in one bank
+    function gather_request_t bank_gather(input int bank, input int rows[$], input logic [7:0] mark);
+      int          row;
+      logic [31:0] bits;
+      for (int l = 0; l < 8; l++) begin
+        bits = rng.next32();
+        row  = rows[rng.below(rows.size())];
+        lane_sample[l] = {word_in_bank(9'(row), 4'(bank), hash), bits[0]};
+      end
+      return build_gather(1'b0, mark);
+    endfunction
   endclass
 
 endpackage

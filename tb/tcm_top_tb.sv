@@ -144,6 +144,7 @@ module tcm_top_tb;
   localparam real APB_DRIVE_NS = 1.0;
   localparam real APB_RESET_NS = 2.0;
   localparam int  WEIGHTS_BANK = 5;
+  localparam int  CREDIT_BANK  = 6;
 
   localparam real RATIO_MARGIN        = 0.10;
   localparam int  RATIO_WARMUP        = 60;
@@ -1362,6 +1363,16 @@ module tcm_top_tb;
     end
   endtask
 
+  // Eight elements a gather in one bank outrun its single grant a cycle, so this burst fills the bank's gather
+  // queue, and the conflict count that it leaves grows with every queue entry that the sorter cannot use.
+  task automatic bank_burst_conflicts(input int rows[$], output logic [31:0] count);
+    for (int g = 0; g < 24; g++) begin
+      gather_queue.push_back(stim.bank_gather(CREDIT_BANK, rows, 8'd0));
+    end
+    wait_idle(2000, "one-bank burst");
+    apb_read(REG_CONFLICTS + 12'(4 * CREDIT_BANK), count);
+  endtask
+
   task automatic test_core_reset();
     logic [35:0] hash_a;
     logic [11:0] weights_a;
@@ -1373,6 +1384,23 @@ module tcm_top_tb;
     bit          read_done;
     logic [31:0] read_value;
     realtime     read_time;
+    int          burst_rows[$];
+    logic [31:0] burst_count_power_on;
+    logic [31:0] burst_count_reset;
+    int          accepted_edge;
+
+    // one-bank burst from the power-on state
+    for (int row = 0; row < 4; row++) begin
+      burst_rows.push_back(row);
+      fill_row(row, row % 2 == 1);
+    end
+    wait_idle(1000, "one-bank burst fill");
+    bank_burst_conflicts(burst_rows, burst_count_power_on);
+    $display("FIGURE core_reset_burst_conflicts %0d", burst_count_power_on);
+    if (burst_count_power_on <= 32'd72) begin
+      fail($sformatf("CONFLICTS_%0d is %0d after 24 one-bank gathers, so the burst never filled the queue",
+                     CREDIT_BANK, burst_count_power_on));
+    end
 
     // live configuration that the reset must clear
     hash_a    = random_hash();
@@ -1523,6 +1551,55 @@ module tcm_top_tb;
     wait_cycles(200);
     traffic_on = 1'b0;
     wait_idle(2000, "after core reset B");
+
+    // reset C with one bank's gather queue full, whose credits must all come back
+    for (int g = 0; g < 40; g++) begin
+      gather_queue.push_back(stim.bank_gather(CREDIT_BANK, burst_rows, 8'd0));
+    end
+    wait_cycles(120);
+    if (gather_queue.size() == 0) begin
+      fail("the one-bank gathers ran out before core reset C");
+    end
+    #(reset_edge_ns);
+    rst_n = 1'b0;
+    @(posedge clk);
+    #(drive_ns * 0.5);
+    gather_queue.delete();
+    #(drive_ns * 1.5);
+    gather_presented = 1'b0;
+    wait_cycles(4);
+    release_core_reset();
+    wait_ready_after_reset(12);
+    bank_burst_conflicts(burst_rows, burst_count_reset);
+    if (burst_count_reset != burst_count_power_on) begin
+      fail($sformatf("the one-bank burst raised CONFLICTS_%0d by %0d after core reset C, and by %0d after power-on",
+                     CREDIT_BANK, burst_count_reset, burst_count_power_on));
+    end
+
+    // Reset D is in test mode. With no synchronizer stage left, every port takes a request at the first edge
+    // after the release.
+    test_mode = 1'b1;
+    @(posedge clk);
+    #(reset_edge_ns);
+    rst_n = 1'b0;
+    wait_cycles(4);
+    sb.clear_marks();
+    offer_first_cycle_requests(8);
+    release_core_reset();
+    release_cycle = cycle;
+    wait_mark_done(30, 300, "gather offered at the test-mode release");
+    wait_mark_done(31, 300, "store offered at the test-mode release");
+    wait_mark_done(32, 300, "AXI write offered at the test-mode release");
+    wait_mark_done(33, 300, "AXI read offered at the test-mode release");
+    for (int m = 30; m <= 33; m++) begin
+      accepted_edge = sb.mark_accept[m] - release_cycle;
+      if (accepted_edge != 1) begin
+        fail($sformatf("request %0d offered at the test-mode release was accepted at rising edge %0d, expected 1",
+                       m, accepted_edge));
+      end
+    end
+    wait_idle(1000, "after the test-mode reset");
+    test_mode = 1'b0;
   endtask
 
   // ==========================================================================
