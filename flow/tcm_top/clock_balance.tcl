@@ -21,10 +21,10 @@ namespace eval cb {
   variable radius 30.0
   variable serial 0
   # Expected change of a sink's arrival from the placement estimate to the
-  # routed tree, in ps: {south north}, for the sinks below the root's
-  # children that lie south and north of the root. Empty: none. Set by
-  # cts.tcl.
+  # routed tree, in ps: {y south north}, for the sinks below y um and those
+  # at or above it. Empty: none. Set by cts.tcl.
   variable drift {}
+}
   variable drift_of
   array set drift_of {}
 }
@@ -152,52 +152,15 @@ proc cb::heads {} {
   return $heads
 }
 
-# The drift expected at a pin once the tree is routed (see drift above):
-# the side of the root on which the root's child above the pin stands. The
-# root is the first cell from the clk port that feeds two tree cells or
-# more. Kept for each net.
+# The drift expected at a pin once the tree is routed (see drift above).
 proc cb::route_drift {iterm} {
   variable drift
-  variable drift_of
   if {$drift eq ""} {
     return 0.0
   }
-  lassign $drift south north
-  set net  [$iterm getNet]
-  set name [$net getName]
-  if {[info exists drift_of($name)]} {
-    return $drift_of($name)
-  }
-  # the tree cells from the pin's driver up to the port
-  set chain {}
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set inst  [$driver getInst]
-    set input [clock_input $inst]
-    if {$input eq ""} break
-    set chain [linsert $chain 0 $inst]
-    set net [$input getNet]
-  }
-  set value 0.0
-  for {set i 0} {$i < [llength $chain] - 1} {incr i} {
-    set inst  [lindex $chain $i]
-    set cells 0
-    foreach load [loads [[$inst getFirstOutput] getNet]] {
-      set other [$load getInst]
-      if {[is_buffer $other] || [is_gate $other]} {
-        incr cells
-      }
-    }
-    if {$cells >= 2} {
-      set child [lindex $chain [expr {$i + 1}]]
-      set below [expr {[lindex [$child getLocation] 1] < [lindex [$inst getLocation] 1]}]
-      set value [expr {$below ? $south : $north}]
-      break
-    }
-  }
-  set drift_of($name) $value
-  return $value
+  lassign $drift boundary south north
+  lassign [xy $iterm] - y
+  return [expr {$y < $boundary ? $south : $north}]
 }
 
 # Mean arrival of a list of pins, each with its expected drift.

@@ -129,11 +129,13 @@ set estimate {estimate_parasitics -placement}
 # than this stage's estimate, by 39 to 74 ps (means of 25 to 100 um bands),
 # and those from y 275 um up earlier, by 11 to 30 ps, so that the north band
 # came out about 70 ps ahead of the south band (runs/top_route.rst section
-# 13). The root stood at y 320 um with its two children at 293 and 343 um.
-# The balance counts each sink with the drift of its half of the tree: the
-# side of the root on which the root's child above it stands.
-set cb::drift {50.0 -20.0}
-utl::info FLW 571 "Clock drift expected from routing: +50 ps below the root's southern child, -20 ps below its northern one."
+# 12). The balance counts each sink with the drift of its side of y 262 um.
+# In run r6 the side of the root's child above each sink, tried first,
+# counted the response registers of the south band, whose leaf hangs on the
+# north half of the tree, with the north's drift, and they were clocked
+# 273 ps after their neighbours at the fast corner.
+set cb::drift {262.0 50.0 -20.0}
+utl::info FLW 571 "Clock drift expected from routing: +50 ps below y 262 um, -20 ps above."
 
 set split [cb::split]
 utl::info FLW 572 "$split leaf buffers that also feed tree cells gave their registers a buffer of their own."
@@ -250,7 +252,7 @@ report_clock_balance stdout
 # the slow corner. The walk goes up the tile's branch through buffers only.
 set south_mean [lindex [register_spread [south_registers] slow] 1]
 lassign [tile_clock_path slow] inside_min inside_max
-set target [expr {$south_mean + [lindex $cb::drift 0] - ($inside_min + $inside_max) / 2}]
+set target [expr {$south_mean + [lindex $cb::drift 1] - ($inside_min + $inside_max) / 2}]
 
 set moves {}
 foreach tile [$block getInsts] {
