@@ -47,4 +47,9 @@ top r4e                9a42a09   routed, final          -0.318    -4.301    -0.3
 top r5 placement       90f7e21   placed                 -0.272    -11.39    -0.027    n/r       n/r    93882 (64%)      top_route.rst
 top r5 cts             90f7e21   clock tree             -0.295    -99.81    -0.072    n/r       n/r    94904 (65%)      top_route.rst
 top r5                 90f7e21   global route, repair   -0.058    -0.461    -0.048    0         n/r    n/r              top_route.rst
+top r5 detailed route  fdecc79   routed                 n/r       n/r       n/r       0         0      94992 (65%)      top_route.rst
+top r5 final           e5e4b31   final, extracted       -0.264    -20.74    -0.046    0         0      n/r              top_route.rst
+top r5 ECO             fdecc79   ECO before route       -0.181    -5.919    -0.072    n/r       n/r    n/r              top_route.rst
+top r6 placement       08b26fd   placed                 -0.044    -0.655    -0.026    n/r       n/r    93956 (64%)      top_route.rst
+top r6 cts             08b26fd   clock tree             -0.081    -8.755    -0.147    n/r       n/r    95081 (65%)      top_route.rst
 =====================  ========  =====================  ========  ========  ========  ========  =====  ===============  ======================

@@ -498,7 +498,149 @@ global route, after repair, setup -58.1 ps (TNS -0.46 ns) and hold -47.9 ps with
 against r4's -116.9 ps and -26.5 ps. Its detailed route was in its second iteration at this record (24,643
 violations after the first).
 
-12 Open
+12 Run r5: route, final stage and the clock tree's drift
+========================================================
+
+Run r5's detailed route (route.tcl of fdecc79, 8 threads) ended in 4,683 s with no violation after 9 iterations
+(7,577 after the second, 705 after the fourth), 94,992 um2 of cells and macros (65%). Its final stage was run
+outside make with final.tcl of e5e4b31 on 6_route.odb, as for r4 (section 9), since the stamps of that commit would
+have started the route again. The ECO stage had also run (2,068 s, before routing -181.3 ps setup and -72.4 ps hold),
+and its route stopped with the session, so r5's ECO was not routed.
+
+.. code-block:: text
+
+   r5 final, flow's extraction     setup WNS -264.3 ps  TNS -20.74 ns   hold WNS -45.7 ps  TNS -0.188 ns
+   failing setup endpoints (SS)    486                                  failing hold endpoints (FF) 19
+
+The failing setup endpoints fall into four groups (start unit to end unit, count and worst slack):
+
+.. code-block:: text
+
+     161  -126.1  u_return -> u_retire        landing FIFO heads into the lane buffers' write data
+     117  -139.2  u_return -> u_return        landing FIFO heads into the FIFOs' read pointers
+      50  -228.5  u_retire -> u_apb_regs      ring_empty through the drained AND into cfg_hash and cfg_weights
+     139   -82.9  axi_* ports -> u_axi_slave  input ports at 600 ps into the north band's registers
+       1  -264.3  u_dma_credit_station_1 -> u_axi_slave   DMA credit into its counter
+
+On the worst path of the first three groups the clock, not the logic, takes most of the miss. From
+``u_return.g_landing[13].target_q[0]`` (launch at 859.1 ps) to ``u_return.g_landing[14].read_pointer[4]`` (capture
+at 675.7 ps) the clocks differ by 183 ps, of which OCV's 5% takes about 80 ps on an insertion delay of 800 ps, and
+the data take 1,055 ps. From ``u_dma_credit_station_1.q[1]`` (903.3 ps) to ``u_axi_slave.g_credit[3].count[1]``
+(717.1 ps) they differ by 186 ps. The ``drained`` path is different: ``ring_empty`` runs north to the AND gate
+beside the AXI slave, whose ``dma_idle`` terms it takes, and back to the APB registers in the south-west, about
+1.1 ns of wire and wire buffers.
+
+The registers' clock arrivals were compared between the clock tree stage's estimate (5_cts.odb, the stage's M5 wire
+model), the global route's estimate (6_groute.odb) and the final extraction, register by register at the slow corner:
+
+.. code-block:: text
+
+                     p5      p50     p95     p99    (ps, 12,587 registers of clk)
+   clock tree stage  806     831     874     899
+   global route      816     849     880     923
+   final             801     868     920     962
+
+   final minus clock tree stage, mean by height:
+   y  0-100  +39   100-200  +55   200-250  +65..74   275-300  -12   300-400  -19   400-600  -13..-23   600-640  -30
+
+Two causes stand out. First, routing moved the southern part of the tree later and the northern part earlier than
+the estimate, so that the north band came out about 70 ps ahead of the south band. The tree's root stood at y 320 um,
+its two children at 293 and 343 um. Second, some registers were already far from the target on the estimate: a
+leaf buffer that clocks registers directly and also feeds a clock gate is a single head of clock_balance.tcl, and the
+gated registers' later arrival hides its own registers' early one. ``clkbuf_leaf_330_clk`` clocked seven registers,
+among them ``u_apb_regs.cfg_hash[7]`` of the worst path, and one gate of 31 registers. Its mean of 774.8 ps took one
+delay buffer, and the seven registers stayed at 717 ps against a target of 817 ps. On r5's tree 58 leaf buffers
+have this form.
+
+Sign-off judged r5's final database with ``signoff run --only slack,clocks,electrical,ir,rtl`` (8,044 s, from r5's
+checkout at e5e4b31). The table below sets its figures against r4's (section 9).
+
+.. code-block:: text
+
+   check        item                 r4                       r5
+   slack        setup SS             -230.6 ps (481 endp.)    -264.3 ps (438 endp., -19.3 ns)
+                setup TT             -15.0 ps                 -66.0 ps
+                setup SS, shift      -25.4 ps                 -11.1 ps
+                hold SS / TT / FF    -68.8 / -38.7 / -23.3    -45.7 / -22.2 / -32.9 ps (SI pins)
+   clocks       port skew SS         0.186 ns (468 of 2,131)  0.109 ns (132 of 2,131)
+                port skew TT / FF    0.135 / 0.109 ns         0.076 / 0.057 ns
+                clock slew TT        84.8 ps (8 pins)         92.8 ps (35 pins, landing FIFO registers)
+   electrical   slew SS              339 pins, 1.877 ns       577 pins, 2.702 ns (test_mode's inverter)
+                outputs buffered     41 missing               pass
+   ir           VDD / VSS            6.04% / 6.14%            3.50% / 2.12%
+   rtl          outputs, registers   13, 7,225                4, 50 (plus 32 tile scan_in pins)
+
+The outputs now have their buffers, the register files' own straps halved the static drop, and the rtl residue
+shrank to the naming faults that section 13 removes. Only the lane buffers' nodes exceed 2% in the IR analysis,
+which places each register file's current on one M1 node; standard cells read at most 4.0 mV. The slew item
+holds 8 pins over 1 ns behind test_mode's inverter, which the flow's repair_design counted as constant under the
+SDC's case analysis (section 13), 190 more between 0.4 and 1 ns, driven by
+194 gates of which 151 drive the load and store write data (``side_ls_wdata``, one INVx4 per bit to four tile
+pins over 430 um) and most others the rest of that request bus, and 379 between 0.32 and 0.4 ns. The global
+route's report of r5 already listed the write data nets at about 370 ps after its repair_design; why that repair
+left them was not traced.
+
+13 Run r6: changes
+==================
+
+Run r6 carries four changes into a full pass from synthesis, each from a finding of section 12 or of r5's sign-off:
+
+- RTL (3af4fa3): ``dma_idle`` reaches the APB registers through a station of its own (``u_idle_station``, held
+  half way up the spine like the other stations between the bands), and a commit is applied only once its hold has
+  stood for a cycle (``hold_seen``), so the AXI slave still takes no address while the commit is applied. The
+  ``drained`` AND now takes ``ring_empty``, the station's output and ``hold_seen``, all near the APB registers.
+  ``make bench`` passes 11 of 11 runs.
+- Clock balance (e652078): each leaf buffer that clocks registers and also feeds a tree cell gives its registers a
+  buffer of their own (``cb::split``; 58 such leaves on r5's tree, tried on its 5_cts.odb), and every sink counts
+  with the drift of its half of the tree, +50 ps south of the root and -20 ps north of it (``cb::route_drift``),
+  in the register balance and in the tiles' clock pins. On r5's tree the balance's own figures then read a mean of
+  868 ps with the drift and a target of 877 ps. Run r6b (eb8e8d0) counts the drift by height instead (below or
+  above y 262 um), as r5 measured it; see below.
+- Synthesis (4504452): unpacked arrays are mapped to one register per element and every flip-flop is split into
+  bits before it is kept. On r5's synthesized netlist the rtl check had paired ``credit_q[1][k]`` (the second of two
+  words that synthesis had widened the array into) with the RTL's bank 1, left banks 2 to 15 without a partner, and
+  hung ``axi_bid`` on two anonymous copies of the B queue's read pointer; ``wreduce`` had merged the two equal bits of
+  ``ls_write``. With the change, ``signoff run --only rtl`` on a fresh synthesis proves all 446 outputs, 12,526
+  registers and 3,864 macro inputs. With the tile scan_in rewiring of scan_stitch.tcl applied to that netlist, only
+  the 32 tile scan_in pins differ (section 14).
+- Repair (ea1af54): every ``repair_design`` of the flow runs with test_mode's case analysis lifted
+  (``repair_design_lifted`` in setup.tcl), as the ECO stage already did.
+- Band fences (08b26fd): cells first take the label of the flip-flops that drive them, through output nets only,
+  and a station passes its label to its own buffers and inverters alone; the remaining cells (behind ports and tile
+  pins) are labelled as before, through nets in both directions.
+
+The last change comes from the first placement that r6 completed (commit ea1af54), which read setup -532.7 ps (TNS -11.65 ns)
+from ``u_gather_front.request_base[3]`` to ``u_gather_front.elem_same[17]``. The path ran from the south band to an
+AOI gate at y 625 um, in the north band, and back, through 17 wire buffers. The gate shared its input net with the
+AND gate at the D pin of ``u_axi_slave.hash[27]``, the AXI slave's copy of the hash, and the old search, which
+spread labels through input and output nets alike, reached it from that flip-flop one level before it reached it
+from the gather front's flip-flops. The new search, tried on that run's 3_pdn.odb, puts the gate and its
+neighbours in the south band. Against the old search on the same database, 506 buffers and inverters at station
+outputs move to the spine's fence and the bands lose them (south 25,087 to 24,750 cells, north 5,383 to 5,224,
+landing 14,007 to 13,997). That placement was stopped, and run r6 went on from the global placement stage. Two
+earlier starts, at e652078 and 4504452, were stopped in placement and in the power grid stage to take in the
+synthesis and repair changes.
+
+Run r6 (``make top-final`` at 08b26fd in a build folder of its own, tiles as in r4) placed in 1,019 s with setup
+-44.4 ps (TNS -0.66 ns), against r5's -271.7 ps, and no slew violation. Its worst path runs from
+``u_north_reset_sync`` to ``u_axi_slave.hash``: the AND gate at the D pin of the hash copy is now driven, and so
+labelled, from the south band's ``cfg_hash``, so the north's reset travels south to it and back. Its clock tree stage
+(1,619 s) split 71 leaf buffers and balanced the registers, on the estimate with the drift, to these arrivals:
+
+.. code-block:: text
+
+                       min     5%      mean    95%     max     (ps, slow corner)
+   r5, pass 3          629.2   801.5   821.5   842.4   909.3   (no drift)
+   r6, pass 3          836.7   842.3   871.4   912.0   1061.0  (with drift)
+
+After its repairs the stage read setup -80.6 ps (TNS -8.76 ns) and hold -146.9 ps. The hold misses are the response
+registers ``u_retire.vc_resp_data``, clocked at 689.9 ps at the fast corner against 416.6 ps for the slot registers
+that feed them. The leaf above their clock gate stands in the south band but hangs on the north half of the tree
+through two long-wire buffers, so the drift of the root child's side counted it as north, and the balance delayed it
+by four buffers. Run r6b (eb8e8d0) therefore takes r6's placement and runs the later stages again, with the commands
+of flow/top.mk, counting the drift by height as r5 measured it.
+
+14 Open
 =======
 
 - Timing: an ECO that keeps the wires of unchanged nets and places delay chains at their leaves (section 10),

@@ -19,21 +19,23 @@ The design is **not signed off**. The tile `tcm_tile` is signed off: its whole `
 routed database of run f1, ends in SIGNOFF PASS with its figures recorded in runs/signoff.csv (runs/tile_signoff.rst).
 
 The top `tcm_top` has been carried to GDS and judged by sign-off, and fails several checks (runs/top_route.rst
-sections 7 to 10). Run r4 (976d081) routed with no router violation. Sign-off on r4 passes lvs, routing, grid,
-power, placement, structure, crossings, gatesim and the function checks, and fails on timing (setup -0.231 ns and
-hold -0.069 ns at SS), port skew (0.186 ns against 0.056), the test_mode net's slew and 41 outputs without a buffer,
-static IR drop (6.0% against 2%, at the lane buffers), and the rtl check, whose cause is synthesis merging equal
-flip-flops (section 9). The ECO stages of 9a42a09 (`make top-eco top-eco-route`) take r4's route, delay early clock
-leaves, repair the test_mode net, setup and hold, and route the design again (run r4e, section 10).
-The ECO's route ended with no violation, but its final stage reads setup -0.318 ns and hold -0.304 ns on the flow's
-extraction, worse than r4: the full route changed wires that the ECO had left alone, and a delayed clock leaf was
-clocked 430 ps after the launch reference at the fast corner (section 10). `make top-final` therefore takes the plain route, and `TOP_ECO=1`
-the ECO's.
-Run r5 (90f7e21) carries the fixes ahead of the route into a full pass: flip-flops kept apart in synthesis, which
-brings the rtl check on r5's placed netlist from 7,225 differing next states to 50, M5 straps over the lane buffers,
-and a buffer on each logic-driven output (section 11). It placed with setup -0.272 ns (r4: -0.147), reached global
-route with setup -0.058 ns and hold -0.048 ns and no overflow (r4: -0.117 and -0.027), and was in detailed routing
-at this landing. Every open item of the top stands in signoff/pending with its figure and cause.
+sections 7 to 12). Runs r4 (976d081) and r5 (90f7e21) routed with no router violation. Sign-off on r4 passes lvs,
+routing, grid, power, placement, structure, crossings, gatesim and the function checks. On r5 (section 12) it
+finds setup -0.264 ns and hold -0.046 ns at SS, port skew 0.109 ns against 0.056, slew over the limit on the
+test_mode net and the load and store request bus, static IR drop of 3.50% against 2% at the lane buffers (r4: 6.0%),
+and the rtl check's residue (4 outputs, 50 next states and 32 tile scan_in pins; r4: 13 and 7,225). Most of r5's
+setup miss is clock skew that routing added to a tree balanced on estimates, and one path from the retire unit
+through the AXI slave's idle flag that crossed the die twice.
+
+Run r6 carries the fixes into a full pass (section 13): the idle flag crosses the die through a station of its
+own (RTL, 3af4fa3), the clock balance counts the drift that routing brings to each half of the tree and gives the
+registers of mixed leaf buffers a buffer of their own, synthesis maps arrays and flip-flops bit by bit so that the
+netlist keeps the RTL's register names, every repair_design runs with test_mode's case analysis lifted, and the
+band fences label cells from the flip-flops that drive them. Run r6 placed with setup -0.044 ns (r5: -0.272); its later stages and those of run r6b, which counts the clock drift by height, are in section 13.
+
+The ECO stages of 9a42a09 (`make top-eco top-eco-route`, run r4e, section 10) left timing worse than the route they
+started from, so `make top-final` takes the plain route, and `TOP_ECO=1` the ECO's. Every open item of the top
+stands in signoff/pending with its figure and cause.
 
 ![routed top, spine bottom](runs/tcm_top_route_zoom.png)
 
@@ -50,7 +52,7 @@ coverage and mutants on every landing.
 | Conflict-free gather latency (RTL) | at most 16 cycles | 13 | 1adced4, tile `signoff run` (bench) | met on RTL |
 | Latency spread over banks (RTL) | 0 | 0 | 1adced4, tile `signoff run` (bench) | met on RTL |
 | Rate on gate-level netlists | at least 0.6 | tile: the bench passes on the tile's synthesized and final netlists (gatesim 22 of 22); top: gatesim passes on the synthesized netlist and on the final netlists of r3 and r4 (r4: 22 of 22 items) | 1adced4 (tile); r3 and r4, top `signoff run` (runs/top_route.rst sections 7, 8) | met |
-| Mutants caught | 26 of 30, 14 of 20 control | top 30 of 30, 18 of 20; tile 29 of 30, 20 of 20 | 88c600a (top), 1adced4 (tile) | met |
+| Mutants caught | 26 of 30, 14 of 20 control | top 30 of 30, 18 of 20 (survivors 102 and 109 break nothing that the documents state, or only a reset shorter than they allow); tile 29 of 30, 20 of 20 | eecc2a3 bench on the RTL of 3af4fa3, `signoff --only mutants` (top); 1adced4 (tile) | met |
 | Coverage, lines and branches | 90% | top: passes (3 of 3 items); tile: 100% and 100% | b55aa15 RTL, `signoff --only coverage` (top); 1adced4 (tile) | met |
 | Reference model rate, depth 16 / 32 / 48 | at least 0.6 | 0.962 / 0.962 / 0.962 | 3a1a738, `python3 model/tcm_ref.py rates` | met in the model |
 | Protocol models | no error | no error found | 3a1a738, `make model` | met |
@@ -64,11 +66,11 @@ coverage and mutants on every landing.
 | Channels between tiles | at most 12 um | 10.80 um widest | 21bca5a, run s2w, `make check-targets-top` | met |
 | Scan shift through every chain | every chain | tile: 4 of 4 chains; top on r4's final netlists (tiles as their final netlists): 40 of 40 chains and all 44,806 scan flip-flops on a chain (r3 likewise) | 3e639e8 (tile); d1ea632, run r4, `make check-scan-top` (runs/top_route.rst section 9) | met on r4's final netlists |
 | Four-state control outputs after reset | none unknown | tile 4 of 4; top 15 of 15 | 3e639e8 (tile), b55aa15 (top), `make check-xprop-*` | met |
-| Top setup and hold, every mode and corner (sign-off) | no negative slack | r4 (routed clean): setup -0.2306 ns at SS (481 endpoints), -0.0150 ns at TT, -0.0254 ns at SS in shift mode; hold -0.0688 ns at SS, -0.0387 at TT, -0.0233 at FF, output hold -0.0018 ns at FF. r4e (ECO of 9a42a09, flow's extraction, not judged by sign-off): setup -0.318 ns, hold -0.304 ns | r4: 7ec059a final, `signoff run --only timing,...` at 8a5d854 (runs/top_route.rst section 9); r4e: section 10 | open |
+| Top setup and hold, every mode and corner (sign-off) | no negative slack | r5 (routed clean): setup -0.2643 ns at SS (438 endpoints), -0.0660 ns at TT, -0.0111 ns at SS in shift mode; hold -0.0457 ns at SS, -0.0222 at TT, -0.0329 at FF. r4: setup -0.2306 ns at SS, hold -0.0688 ns at SS | r5: e5e4b31 final, `signoff run --only slack,clocks,electrical,ir,rtl` (runs/top_route.rst section 12); r4: section 9 | open |
 | Flat timing across both levels | closes in every mode | r4, sign-off parasitics: func slow setup -230.6 ps, hold -68.8 ps; func fast setup +77.5 ps, hold -23.3 ps; shift slow setup -25.4 ps; shift fast setup +483.4 ps; paths across the tiles' edges -126.2 ps setup at func slow, hold +11.3 ps or more | 9a42a09 `make flat-timing` on r4 (runs/top_route.rst section 9) | open |
-| Static IR drop | 1% tile, 2% top, 3% total | tile 0.323% at 28.7 mW; top r4: 6.04% on VDD and 6.14% on VSS, worst at the lane buffers (one M5 strap of each supply crosses each), tiles' pins up to 4.6% | 1adced4, tile `signoff run`; r4 (runs/top_route.rst section 9) | tile met; top open |
+| Static IR drop | 1% tile, 2% top, 3% total | tile 0.323% at 28.7 mW; top r5: 3.50% on VDD and 2.12% on VSS, only at the lane buffers' nodes (standard cells at most 4.0 mV); r4: 6.04% and 6.14% | 1adced4, tile `signoff run`; r5 (runs/top_route.rst section 12) | tile met; top open |
 | DRC and LVS | clean | tile: drc and lvs pass; top r3: drc 11 of 14 items fail and lvs finds 83 shorts, all from its bounded route; top r4: no router violation, the routing check passes and lvs finds no short; drc not yet run on r4 or later | 1adced4, tile `signoff run`; r3, r4 (runs/top_route.rst sections 7 to 9) | tile met; top open |
-| Port registers near the mean clock arrival (sign-off) | within 5% of the period (0.056 ns) | r4: 0.186 ns at SS (468 of 2,131 port registers over), 0.135 at TT, 0.109 at FF | r4 (runs/top_route.rst section 9) | open |
+| Port registers near the mean clock arrival (sign-off) | within 5% of the period (0.056 ns) | r5: 0.109 ns at SS (132 of 2,131 port registers over), 0.076 at TT, 0.057 at FF; r4: 0.186 ns at SS | r5 (runs/top_route.rst section 12) | open |
 | Spine cross-sections | below 70% of tracks | 72.5% at the south band's top edge in the spine; 65.4% beside the keep-out; at most 64% elsewhere | bd641a8, run r2 global route, `make bus-plan` (doc/bus_plan.rst) | missed at one cross-section |
 
 ## Tools
