@@ -25,9 +25,6 @@ namespace eval cb {
   # at or above it. Empty: none. Set by cts.tcl.
   variable drift {}
 }
-  variable drift_of
-  array set drift_of {}
-}
 
 # Late arrival in ps of the rising clk edge at an instance pin, or "".
 proc cb::arrival {iterm} {
