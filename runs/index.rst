@@ -52,4 +52,8 @@ top r5 final           e5e4b31   final, extracted       -0.264    -20.74    -0.0
 top r5 ECO             fdecc79   ECO before route       -0.181    -5.919    -0.072    n/r       n/r    n/r              top_route.rst
 top r6 placement       08b26fd   placed                 -0.044    -0.655    -0.026    n/r       n/r    93956 (64%)      top_route.rst
 top r6 cts             08b26fd   clock tree             -0.081    -8.755    -0.147    n/r       n/r    95081 (65%)      top_route.rst
+tile r7 (clean build)  766d561   signoff run, recorded  +0.132    0.0       +0.004    n/r       0      n/r              top_route.rst
+top r7 placement       766d561   placed                 -0.044    -0.655    -0.026    n/r       n/r    n/r              top_route.rst
+top r7 cts             766d561   clock tree             -0.096    -7.512    -0.131    n/r       n/r    n/r              top_route.rst
+top r7                 766d561   global route, repair   -0.556    -31.81    -0.020    0         n/r    n/r              top_route.rst
 =====================  ========  =====================  ========  ========  ========  ========  =====  ===============  ======================

@@ -2,6 +2,7 @@ name,figure,value
 tcm_tile,bench_apb_reset_commits_applied,3
 tcm_tile,bench_apb_reset_commits_cancelled,3
 tcm_tile,bench_checked_elements,2400
+tcm_tile,bench_core_reset_burst_conflicts,127
 tcm_tile,bench_cycles,1086
 tcm_tile,bench_gather_latency_cycles,13
 tcm_tile,bench_gather_latency_spread_cycles,0
