@@ -31,7 +31,7 @@ Run r6 carries the fixes into a full pass (section 13): the idle flag crosses th
 own (RTL, 3af4fa3), the clock balance counts the drift that routing brings to each half of the tree and gives the
 registers of mixed leaf buffers a buffer of their own, synthesis maps arrays and flip-flops bit by bit so that the
 netlist keeps the RTL's register names, every repair_design runs with test_mode's case analysis lifted, and the
-band fences label cells from the flip-flops that drive them. Run r6 placed with setup -0.044 ns (r5: -0.272). Run r7 (section 14) rebuilt both levels from an empty build folder at 766d561, which adds the clock drift counted by height: the tile's whole `signoff run --record` on that build ends in SIGNOFF PASS with the recorded figures, and the top placed as r6 did (-0.044 ns), read -0.096 ns after the clock tree and -0.556 ns at global route, where the north reset's path into the AXI slave's hash copy crosses the die two and a half times. r7's detailed route had not ended when this was written, so no top sign-off on it is recorded; r5's figures above are the top's latest.
+band fences label cells from the flip-flops that drive them. Run r6 placed with setup -0.044 ns (r5: -0.272). Run r7 (section 14) rebuilt both levels from an empty build folder at 766d561, which adds the clock drift counted by height: the tile's whole `signoff run --record` on that build ends in SIGNOFF PASS with the recorded figures, and the top placed as r6 did (-0.044 ns), read -0.096 ns after the clock tree and -0.556 ns at global route, where the north reset's path into the AXI slave's hash copy runs south to a gate at y 62 um and back north, about 850 um of wire. r7's detailed route had not ended when this was written, so no top sign-off on it is recorded; r5's figures above are the top's latest.
 
 The ECO stages of 9a42a09 (`make top-eco top-eco-route`, run r4e, section 10) left timing worse than the route they
 started from, so `make top-final` takes the plain route, and `TOP_ECO=1` the ECO's. Every open item of the top
