@@ -89,7 +89,35 @@ set screen_y  [ord::dbu_to_microns $screen_y]
 create_blockage -region [list $screen_x0 [expr {$screen_y - 12}] \
                                 [expr {$screen_x0 + 20}] [expr {$screen_y + 28}]] \
                 -max_density 35
-global_placement -density $density
+# The legalizers pad every cell by a site on each side (place.tcl), and the
+# global placer has to spread the cells by the same padding. Without it,
+# r8's bins stood at the target density before padding, so the legalizer
+# spilled the cells of full bins into the nearest free rows: the box at
+# x 20 to 50 um, y 30 to 40 um held 386 cells (fill 0.18) after global
+# placement and 1,592 (0.54) after legal placement, 966 more of them
+# synthesis gates, and that box left 621 of the bounded route's 1,008
+# violations (runs/top_route.rst, sections 15 and 18).
+#
+# The lane buffers stand inside the south band's fence, but the global
+# placer counts as fixed, in each fenced region, only that region's own
+# instances, so it took the buffers' area for free sites: in the first
+# placement of run r9 the bins over the buffers held 25 to 44% cells after
+# global placement, and the legalizer moved them to the rows just above,
+# which then stood at 60 to 78% fill (x 5 to 60 um, y 25 to 35 um), r8's
+# densest spot. The buffers join the south band's group, where the placer
+# counts them. Blockages over them did not serve: the placer counts a
+# blockage in every region, and the north band's free area ran out
+# (GPL-0301, 110.7%).
+set south_group [$block findGroup south_band]
+set lane_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} {
+    $south_group addInst $inst
+    incr lane_count
+  }
+}
+utl::info FLW 529 "Lane buffers: $lane_count counted in the south band's region."
+global_placement -density $density -pad_left 1 -pad_right 1
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0} {
     odb::dbBlockage_destroy $blockage

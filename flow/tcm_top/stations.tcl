@@ -199,6 +199,47 @@ proc tile_pins {net direction depth} {
 # Hold and release
 # ============================================================================
 
+# The gate at a station flop's D pin when it drives nothing else, such as
+# the AND of a valid bit's synchronous reset. Left free, the placer drew
+# those gates towards the reset synchronizer: in r8 the core reset ran
+# through a tree buffer and six wire buffers to the reset gate of
+# u_control_station_7 and from it through seven more wire buffers to the
+# register (-204.5 ps at SS), and the placement of the tile chain heads
+# showed the same into u_idle_station (runs/top_route.rst, sections 15 and
+# 16). Each such gate is held beside its flop.
+proc d_gate {flop} {
+  set d [$flop findITerm D]
+  if {$d eq "NULL" || [$d getNet] eq "NULL"} {
+    return ""
+  }
+  set driver ""
+  set loads 0
+  foreach iterm [[$d getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$driver eq "" || $loads != 1 || [llength [[$d getNet] getBTerms]] > 0 ||
+      [$driver getPlacementStatus] in {FIRM FIXED} || ![small_gate $driver]} {
+    return ""
+  }
+  return $driver
+}
+
+proc hold_d_gate {flop x y} {
+  global held_stations
+  set gate [d_gate $flop]
+  if {$gate eq ""} {
+    return 0
+  }
+  $gate setLocation [expr {int($x)}] [expr {int($y)}]
+  $gate setPlacementStatus FIRM
+  lappend held_stations $gate
+  return [[$gate getMaster] getWidth]
+}
+
 proc hold_stations {block} {
   global held_stations
   lassign [spine_geometry $block] west_x1 east_x0 rows_y0 rows_y1
@@ -214,6 +255,7 @@ proc hold_stations {block} {
   set taken [dict create]
   set held_stations {}
   set loose 0
+  set gates 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential]} {
@@ -241,6 +283,10 @@ proc hold_stations {block} {
       $inst setLocation [expr {int($x)}] [expr {int($y)}]
       $inst setPlacementStatus FIRM
       lappend held_stations $inst
+      if {![core_reset_flop [$inst getName]] &&
+          [hold_d_gate $inst [expr {$x + [$master getWidth]}] $y] > 0} {
+        incr gates
+      }
       incr loose
       continue
     }
@@ -275,7 +321,9 @@ proc hold_stations {block} {
     set side [expr {$east == 0 ? "west" : ($west == 0 ? "east" : "centre")}]
     set key  "$side,$row"
     set step [expr {[dict exists $taken $key] ? [dict get $taken $key] : 0}]
-    dict set taken $key [expr {$step + [$master getWidth]}]
+    set gate [d_gate $inst]
+    set gate_width [expr {$gate eq "" ? 0 : [[$gate getMaster] getWidth]}]
+    dict set taken $key [expr {$step + [$master getWidth] + $gate_width}]
     switch $side {
       west    { set x [expr {$x + $step}] }
       east    { set x [expr {$x - $step}] }
@@ -285,8 +333,16 @@ proc hold_stations {block} {
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
     $inst setPlacementStatus FIRM
     lappend held_stations $inst
+    # The gate on the side away from the tile, in the width kept for it.
+    if {$gate_width > 0} {
+      set gate_x [expr {$side eq "east" ? $x - $gate_width : $x + [$master getWidth]}]
+      if {[hold_d_gate $inst $gate_x $y] > 0} {
+        incr gates
+      }
+    }
   }
-  utl::info FLW 521 "Stations: [llength $held_stations] flops held, [expr {[llength $held_stations] - $loose}] next to their tile pins, $loose half way up the spine."
+  set flops [expr {[llength $held_stations] - $gates}]
+  utl::info FLW 521 "Stations: $flops flops held, [expr {$flops - $loose}] next to their tile pins, $loose half way up the spine; $gates D-pin gates held beside their flops."
 
   fence_bands $block $rows_y0 $rows_y1
 }
