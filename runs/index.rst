@@ -63,4 +63,8 @@ top r8                 0fbe9ec   global route, repair   -0.123    -14.32    -0.0
 top r8 detailed route  a9b785c   detailed, bounded      n/r       n/r       n/r       0         1008   95266 (65%)      top_route.rst
 top r8 final           a9b785c   final, extracted       -0.212    -56.08    -0.053    0         1008   n/r              top_route.rst
 top r8 sign-off        a9b785c   signoff --only lanes   -0.212    -50.67    -0.053    0         1008   n/r              top_route.rst
+top r8 whole sign-off  a9b785c   signoff run, recorded  -0.212    -50.67    -0.053    0         1008   n/r              top_route.rst
+top r9a placement      before    placed (stopped)       +0.002    0.0       -0.027    n/r       n/r    n/r              top_route.rst
+top r9 placement       25e318f   placed                 +0.001    0.0       -0.026    n/r       n/r    n/r              top_route.rst
+top r9 cts             25e318f   clock tree             -0.017    -0.105    -0.092    n/r       n/r    n/r              top_route.rst
 =====================  ========  =====================  ========  ========  ========  ========  =====  ===============  ======================

@@ -39,3 +39,44 @@ tcm_tile,setup_slack_ns,0.132357
 tcm_tile,synth_cells,15626
 tcm_tile,timed_endpoints,17340
 tcm_tile,wire_length_um,137016
+tcm_top,bench_apb_reset_commits_applied,3
+tcm_top,bench_apb_reset_commits_cancelled,3
+tcm_top,bench_checked_elements,2400
+tcm_top,bench_core_reset_burst_conflicts,127
+tcm_top,bench_cycles,1086
+tcm_top,bench_gather_latency_cycles,13
+tcm_top,bench_gather_latency_spread_cycles,0
+tcm_top,bench_gathers_per_cycle,0.958
+tcm_top,bench_latency_gathers,86
+tcm_top,bench_max_in_flight,32
+tcm_top,bench_peak_accept_per_cycle,1
+tcm_top,bench_peak_banks_00ff_gathers_per_cycle,1
+tcm_top,bench_peak_banks_5555_gathers_per_cycle,1
+tcm_top,bench_peak_banks_aaaa_gathers_per_cycle,1
+tcm_top,bench_peak_banks_ff00_gathers_per_cycle,1
+tcm_top,bench_peak_gathers_per_cycle,1
+tcm_top,bench_peak_response_per_cycle,1
+tcm_top,bench_ring_full_in_flight,31
+tcm_top,bench_unchecked_elements,0
+tcm_top,bench_weights_backlog_requests,10
+tcm_top,bench_weights_dma_wait_cycles,9
+tcm_top,bench_weights_gather_turn_ratio_least,4
+tcm_top,bench_weights_gather_turn_ratio_most,4
+tcm_top,bench_weights_ls_turn_ratio_least,0.245
+tcm_top,bench_weights_ls_turn_ratio_most,0.25
+tcm_top,bench_weights_ls_wait_cycles,1
+tcm_top,bench_workload_end_ns,1208.2
+tcm_top,bench_workload_start_ns,855.7
+tcm_top,cell_area_um2,11518.8
+tcm_top,core_area_um2,145893
+tcm_top,die_area_um2,147769
+tcm_top,excepted_endpoints,488
+tcm_top,exceptions,15
+tcm_top,hold_slack_ns,-0.05321
+tcm_top,max_delays_ns,1.111
+tcm_top,period_ns,1.111
+tcm_top,power_mw,305.986
+tcm_top,setup_slack_ns,-0.211816
+tcm_top,synth_cells,47901
+tcm_top,timed_endpoints,58344
+tcm_top,wire_length_um,1.59145e+06

@@ -34,7 +34,7 @@ registers of mixed leaf buffers a buffer of their own, synthesis maps arrays and
 netlist keeps the RTL's register names, every repair_design runs with test_mode's case analysis lifted, and the
 band fences label cells from the flip-flops that drive them. Run r6 placed with setup -0.044 ns (r5: -0.272). Run r7 (section 14) rebuilt both levels from an empty build folder at 766d561, which adds the clock drift counted by height: the tile's whole `signoff run --record` on that build ends in SIGNOFF PASS with the recorded figures, and the top placed as r6 did (-0.044 ns), read -0.096 ns after the clock tree and -0.556 ns at global route, where the north reset's path into the AXI slave's hash copy runs south to a gate at y 62 um and back north, about 850 um of wire. r7's detailed route was ended by the session's stop.
 
-Run r8 (runs/top_route.rst section 15, flow of a9b785c) removes the hash copy's reset term (e2d80b2) and routes the global route's repairs again (0fbe9ec). It placed with setup +0.002 ns, read -0.013 ns after the clock tree and -0.123 ns at global route with no overflow. Its detailed route, bounded to 13 iterations so that sign-off could run in the same session, left 1,008 violations in two cell-dense spots (the sorter's conflict counters with the APB read multiplexer, and the landing FIFOs). Sign-off on r8, in parallel `--only` lanes, finds setup -0.212 ns at SS (1,034 endpoints) on the core reset into the northern stations, the landing FIFOs into the lane buffers and the northern tiles into their return stations; hold -0.053 ns at FF; slew over the limit on 379 pins (worst 0.80 ns, r5: 2.70 ns); port skew 0.091 ns against 0.056; static IR drop of 4.64% at two tiles' supply pins; and 100 shorts in lvs, from the bounded route's violations. size, design, structure, crossings, gatesim, placement, macros, grid, power, parasitics, corners, sdc, constrained and exceptions pass; the routing check fails 26 of its 30 items on the route's violations, and drc was not run on r8.
+Run r8 (runs/top_route.rst section 15, flow of a9b785c) removes the hash copy's reset term (e2d80b2) and routes the global route's repairs again (0fbe9ec). It placed with setup +0.002 ns, read -0.013 ns after the clock tree and -0.123 ns at global route with no overflow. Its detailed route, bounded to 13 iterations so that sign-off could run in the same session, left 1,008 violations in two cell-dense spots (the sorter's conflict counters with the APB read multiplexer, and the landing FIFOs). Sign-off on r8, in parallel `--only` lanes, finds setup -0.212 ns at SS (1,034 endpoints) on the core reset into the northern stations, the landing FIFOs into the lane buffers and the northern tiles into their return stations; hold -0.053 ns at FF; slew over the limit on 379 pins (worst 0.80 ns, r5: 2.70 ns); port skew 0.091 ns against 0.056; static IR drop of 4.64% at two tiles' supply pins; and 100 shorts in lvs, from the bounded route's violations. size, design, structure, crossings, gatesim, placement, macros, grid, power, parasitics, corners, sdc, constrained and exceptions pass; the routing check fails 26 of its 30 items on the route's violations. The whole `signoff run --record` on r8 (section 17, a9b785c) ends in SIGNOFF FAIL with 20 checks passed, the same figures, equiv and rtl failing on the 32 tile scan_in pins that r8 predates, and drc failing 9 of 12 items at the two dense spots; its figures are in runs/signoff.csv. Flat timing on r8 ran all four runs (func slow setup -312.8 ps), and the scan shift passes on r8's final netlists.
 
 Commit 52539d4 (section 16) gives each tile chain a head register in the RTL, so the tile scan_in pins match the RTL: on its placement the rtl and equiv checks pass every item, and their pending rows are gone. It has not been routed yet; r8 predates it.
 
@@ -71,12 +71,12 @@ and 52539d4 (the tile chain heads, from the rtl and equiv checks) changed the to
 | Tile utilization | 54% | 54.0% at floorplan, 54.57% placed | 7bd2ae2 `make check-targets-tile`; run p11 | met |
 | SLVT share | at most 32% per level | tile 6.0%; top 11.9% | 7bd2ae2 (tile), 21bca5a run s2w (top), `make check-targets-*` | met at placement |
 | Channels between tiles | at most 12 um | 10.80 um widest | 21bca5a, run s2w, `make check-targets-top` | met |
-| Scan shift through every chain | every chain | tile: 4 of 4 chains; top on r4's final netlists (tiles as their final netlists): 40 of 40 chains and all 44,806 scan flip-flops on a chain (r3 likewise) | 3e639e8 (tile); d1ea632, run r4, `make check-scan-top` (runs/top_route.rst section 9) | met on r4's final netlists |
+| Scan shift through every chain | every chain | tile: 4 of 4 chains; top on r8's final netlists (tiles as their final netlist): 40 of 40 chains and all 44,908 scan flip-flops on a chain (r4 and r3 likewise) | 3e639e8 (tile); a9b785c, run r8, `make check-scan-top` (runs/top_route.rst section 17); r4 (section 9) | met on r8's final netlists |
 | Four-state control outputs after reset | none unknown | tile 4 of 4; top 15 of 15 | 3e639e8 (tile); e2d80b2 and 52539d4 (top), `make check-xprop-*` | met |
-| Top setup and hold, every mode and corner (sign-off) | no negative slack | r8 (route with 1,008 violations): setup -0.2118 ns at SS (1,034 endpoints), -0.1071 ns at SS in shift mode; hold -0.0118 ns at SS, -0.0159 at TT, -0.0532 at FF; output hold -0.0093 ns at FF. r5 (routed clean): setup -0.2643 ns at SS, hold -0.0457 ns at SS | r8: a9b785c, `make signoff-lanes` (runs/top_route.rst section 15); r5: section 12 | open |
-| Flat timing across both levels | closes in every mode | r8, sign-off parasitics, func slow only (the other runs were stopped at landing): setup -312.8 ps, hold -11.8 ps, -312.8 ps across the tiles' edges. r4, sign-off parasitics: func slow setup -230.6 ps, hold -68.8 ps; func fast setup +77.5 ps, hold -23.3 ps; shift slow setup -25.4 ps; shift fast setup +483.4 ps; paths across the tiles' edges -126.2 ps setup at func slow, hold +11.3 ps or more | r8: a9b785c `make flat-timing` (runs/top_route.rst section 15); r4: 9a42a09 (section 9) | open |
+| Top setup and hold, every mode and corner (sign-off) | no negative slack | r8 (route with 1,008 violations): setup -0.2118 ns at SS (1,034 endpoints), -0.1071 ns at SS in shift mode; hold -0.0118 ns at SS, -0.0159 at TT, -0.0532 at FF; output hold -0.0093 ns at FF. r5 (routed clean): setup -0.2643 ns at SS, hold -0.0457 ns at SS | r8: a9b785c, `make signoff-lanes` and the whole `signoff run` (runs/top_route.rst sections 15, 17); r5: section 12 | open |
+| Flat timing across both levels | closes in every mode | r8, sign-off parasitics: func slow setup -312.8 ps (TNS -53.40 ns), hold -11.8 ps; func fast setup +117.1 ps, hold -53.2 ps; shift slow setup -107.1 ps; shift fast setup +520.3 ps; across the tiles' edges -312.8 ps setup at func slow (into u_tile_0's ls_wdata[15] through the tile's input hold buffer, not traced), hold +4.8 ps or more. r4: func slow setup -230.6 ps | r8: a9b785c `make flat-timing` (runs/top_route.rst section 17); r4: 9a42a09 (section 9) | open |
 | Static IR drop | 1% tile, 2% top, 3% total | tile 0.323% at 28.7 mW; top r8: 4.64% on VDD and 4.57% on VSS at 306 mW, at the supply pins of u_tile_1 and u_tile_7; r5: 3.50% and 2.12% at the lane buffers | 1adced4 and this build, tile `signoff run`; r8 (runs/top_route.rst section 15), r5 (section 12) | tile met; top open |
-| DRC and LVS | clean | tile: drc and lvs pass; top r3: drc 11 of 14 items fail and lvs finds 83 shorts, all from its bounded route; top r4: no router violation, the routing check passes and lvs finds no short; drc not yet run on r4 or later; top r8 (route bounded to 13 iterations, 1,008 router violations): lvs finds 100 shorts | 1adced4, tile `signoff run`; r3, r4, r8 (runs/top_route.rst sections 7 to 9, 15) | tile met; top open |
+| DRC and LVS | clean | tile: drc and lvs pass; top r8 (route bounded to 13 iterations, 1,008 router violations), whole `signoff run`: drc fails 9 of 12 items at the route's two dense spots (M6.W.2 1,029 markers, V7.M7.EN.1 251 and more, on 308 of 1,536 windows) and lvs finds 100 shorts; top r4: no router violation, the routing check passes and lvs finds no short, no drc run; top r3: drc 11 of 14 items fail | 1adced4, tile `signoff run`; r8 a9b785c whole `signoff run` (runs/top_route.rst section 17); r3, r4 (sections 7 to 9) | tile met; top open |
 | Port registers near the mean clock arrival (sign-off) | within 5% of the period (0.056 ns) | r8: 0.091 ns at SS (674 of 2,129 port registers over), 0.083 at TT and FF; r5: 0.109 ns at SS (132 over) | r8 (runs/top_route.rst section 15), r5 (section 12) | open |
 | Spine cross-sections | below 70% of tracks | r8 route: 65.4% beside the keep-out, 62.3% north of the south band, every cross-section below 70%; r2: 72.5% north of the south band | r8, a9b785c `make bus-plan` (runs/top_route.rst section 15); bd641a8, run r2 (doc/bus_plan.rst) | met on r8 |
 
