@@ -156,7 +156,8 @@ In the shift mode every scan bus holds its budget at all eight positions. The sm
 946 ps at ``u_tile_1`` (row 0 east, MY). It arrives 5.05 ns after the edge, as the top's 4 ns input delay and about
 1.05 ns through the top's buffer tree from its port. ``scan_in`` arrives at most 988 ps after the edge, at
 ``u_tile_7``, whose chain 1 is stitched from a sorter flip-flop (``u_sorter.g_count[15].high_q[10]``) 907 ps of wire
-away. It keeps 5,012 ps of its 6,000 ps budget. The hold margins of the scan ports (430 ps on ``scan_enable``, 132 ps
+away. It keeps 5,012 ps of its 6,000 ps budget. Since 52539d4 each tile chain starts at a head register of its own
+(``scan_head`` in tcm_top.sv) rather than a functional flip-flop; this figure has not been measured again since. The hold margins of the scan ports (430 ps on ``scan_enable``, 132 ps
 on ``scan_in`` and 85 ps on ``scan_out``) equal those under the functional SDCs, because hold does not depend on the
 period and the minimum port delay is 0 in both modes.
 
