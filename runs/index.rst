@@ -67,4 +67,8 @@ top r8 whole sign-off  a9b785c   signoff run, recorded  -0.212    -50.67    -0.0
 top r9a placement      before    placed (stopped)       +0.002    0.0       -0.027    n/r       n/r    n/r              top_route.rst
 top r9 placement       25e318f   placed                 +0.001    0.0       -0.026    n/r       n/r    n/r              top_route.rst
 top r9 cts             25e318f   clock tree             -0.017    -0.105    -0.092    n/r       n/r    n/r              top_route.rst
+top r9                 25e318f   global route, repair   -0.164    -7.26     -0.061    0         n/r    n/r              top_route.rst
+top r9 detailed route  25e318f   detailed, 16 iter.     n/r       n/r       n/r       0         1      95149 (65%)      top_route.rst
+top r9 final           25e318f   final, extracted       -0.203    -15.63    -0.041    0         1      n/r              top_route.rst
+top r9 whole sign-off  25e318f   signoff run, recorded  -0.203    -19.11    -0.041    0         1      n/r              top_route.rst
 =====================  ========  =====================  ========  ========  ========  ========  =====  ===============  ======================

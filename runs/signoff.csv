@@ -67,16 +67,16 @@ tcm_top,bench_weights_ls_turn_ratio_most,0.25
 tcm_top,bench_weights_ls_wait_cycles,1
 tcm_top,bench_workload_end_ns,1208.2
 tcm_top,bench_workload_start_ns,855.7
-tcm_top,cell_area_um2,11518.8
-tcm_top,core_area_um2,145893
-tcm_top,die_area_um2,147769
+tcm_top,cell_area_um2,11401
+tcm_top,core_area_um2,145831
+tcm_top,die_area_um2,147706
 tcm_top,excepted_endpoints,488
 tcm_top,exceptions,15
-tcm_top,hold_slack_ns,-0.05321
+tcm_top,hold_slack_ns,-0.040756
 tcm_top,max_delays_ns,1.111
 tcm_top,period_ns,1.111
-tcm_top,power_mw,305.986
-tcm_top,setup_slack_ns,-0.211816
-tcm_top,synth_cells,47901
-tcm_top,timed_endpoints,58344
-tcm_top,wire_length_um,1.59145e+06
+tcm_top,power_mw,305.547
+tcm_top,setup_slack_ns,-0.203185
+tcm_top,synth_cells,47260
+tcm_top,timed_endpoints,58472
+tcm_top,wire_length_um,1.50595e+06

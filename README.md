@@ -17,7 +17,8 @@ doc/models.rst and the integration notes doc/integration.rst.
 
 The design is **not signed off**. The tile `tcm_tile` is signed off: its whole `signoff run` at 1adced4, on the
 routed database of run f1, ends in SIGNOFF PASS with its figures recorded in runs/signoff.csv (runs/tile_signoff.rst). On this machine's build
-(run r8's tile), the whole run at 5766883 ends in SIGNOFF PASS again, 28 checks with the record check, and the same figures.
+(run r8's tile), the whole run at 5766883 ends in SIGNOFF PASS again, 28 checks with the record check, and the same figures,
+and so does the whole run on the checkout of r9's records (27 passed, runs/top_route.rst section 18).
 
 The top `tcm_top` has been carried to GDS and judged by sign-off, and fails several checks (runs/top_route.rst
 sections 7 to 12). Runs r4 (976d081) and r5 (90f7e21) routed with no router violation. Sign-off on r4 passes lvs,
@@ -37,6 +38,19 @@ band fences label cells from the flip-flops that drive them. Run r6 placed with 
 Run r8 (runs/top_route.rst section 15, flow of a9b785c) removes the hash copy's reset term (e2d80b2) and routes the global route's repairs again (0fbe9ec). It placed with setup +0.002 ns, read -0.013 ns after the clock tree and -0.123 ns at global route with no overflow. Its detailed route, bounded to 13 iterations so that sign-off could run in the same session, left 1,008 violations in two cell-dense spots (the sorter's conflict counters with the APB read multiplexer, and the landing FIFOs). Sign-off on r8, in parallel `--only` lanes, finds setup -0.212 ns at SS (1,034 endpoints) on the core reset into the northern stations, the landing FIFOs into the lane buffers and the northern tiles into their return stations; hold -0.053 ns at FF; slew over the limit on 379 pins (worst 0.80 ns, r5: 2.70 ns); port skew 0.091 ns against 0.056; static IR drop of 4.64% at two tiles' supply pins; and 100 shorts in lvs, from the bounded route's violations. size, design, structure, crossings, gatesim, placement, macros, grid, power, parasitics, corners, sdc, constrained and exceptions pass; the routing check fails 26 of its 30 items on the route's violations. The whole `signoff run --record` on r8 (section 17, a9b785c) ends in SIGNOFF FAIL with 20 checks passed, the same figures, equiv and rtl failing on the 32 tile scan_in pins that r8 predates, and drc failing 9 of 12 items at the two dense spots; its figures are in runs/signoff.csv. Flat timing on r8 ran all four runs (func slow setup -312.8 ps), and the scan shift passes on r8's final netlists.
 
 Commit 52539d4 (section 16) gives each tile chain a head register in the RTL, so the tile scan_in pins match the RTL: on its placement the rtl and equiv checks pass every item, and their pending rows are gone. It has not been routed yet; r8 predates it.
+
+Run r9 (runs/top_route.rst section 18, flow of 25e318f on the RTL of 52539d4) holds each station flop's D-pin gate beside
+its flop during global placement, pads the global placement like the legalizer, and counts the lane buffers in the south
+band's region, which the placer had taken for free sites. The densest spot above the lane buffers fell from 0.64 to 0.53
+fill after the clock tree, and the detailed route reached one violation after seven iterations (r8: 2,418 after nine). Its
+whole `signoff run --record` ends in SIGNOFF FAIL with 21 checks passed; rtl and equiv pass every item with the chain heads,
+lvs finds no short, and every station meets setup. Open on r9: setup -0.203 ns at SS (532 endpoints) into the lane buffers'
+write ports, where hold buffers for the buffers' 50 ps hold stand on the long paths; hold -0.041 ns at FF into scan
+inputs; slew on 457 pins; port skew 0.088 ns; static IR drop 4.64% at two tiles' supply pins, as on r8; drc on the supply
+grid's stacked vias from M5 to M8 (pdn.tcl), which r8's figures had hidden among its route's; and the one router
+violation, a wire against the keep-out's obstruction. Flat timing finds -0.240 ns across a tile edge, on a broadcast net
+whose 1.31 ns slew at the tile pin the tile's Liberty view cannot show. runs/tcm_top_r9_route.png and
+runs/tcm_top_r9_zoom.png are r9's pictures.
 
 The ECO stages of 9a42a09 (`make top-eco top-eco-route`, run r4e, section 10) left timing worse than the route they
 started from, so `make top-final` takes the plain route, and `TOP_ECO=1` the ECO's. Every open item of the top
@@ -67,18 +81,18 @@ and 52539d4 (the tile chain heads, from the rtl and equiv checks) changed the to
 | Top cells (estimate about 16,000; plan 24,000) | | 47,387 synthesized, 12,417 flip-flops | b55aa15, `make top-synth` | over the estimate; the landing FIFOs, read buffer and stations hold most of it |
 | Tile placed setup WNS, slow corner | at least -0.055 ns at placement | +0.022 ns | runs/tile_route.rst, run p11 | met |
 | Tile signed-off setup and hold, every mode and corner | no negative slack | setup +0.132 ns, hold +0.004 ns | 1adced4, tile `signoff run` | met |
-| Top placed setup WNS, slow corner | at least -0.055 ns at placement | -0.032 ns (TNS -0.032 ns, one endpoint) | 21bca5a, run s2w (runs/top_place.rst) | met |
+| Top placed setup WNS, slow corner | at least -0.055 ns at placement | +0.001 ns (TNS 0) | 25e318f, run r9 (runs/top_route.rst section 18); s2w: -0.032 ns (runs/top_place.rst) | met |
 | Tile utilization | 54% | 54.0% at floorplan, 54.57% placed | 7bd2ae2 `make check-targets-tile`; run p11 | met |
-| SLVT share | at most 32% per level | tile 6.0%; top 11.9% | 7bd2ae2 (tile), 21bca5a run s2w (top), `make check-targets-*` | met at placement |
+| SLVT share | at most 32% per level | tile 6.0%; top 9.2% on r9's final database | 7bd2ae2 (tile), 25e318f run r9 (top), `make check-targets-*` | met |
 | Channels between tiles | at most 12 um | 10.80 um widest | 21bca5a, run s2w, `make check-targets-top` | met |
-| Scan shift through every chain | every chain | tile: 4 of 4 chains; top on r8's final netlists (tiles as their final netlist): 40 of 40 chains and all 44,908 scan flip-flops on a chain (r4 and r3 likewise) | 3e639e8 (tile); a9b785c, run r8, `make check-scan-top` (runs/top_route.rst section 17); r4 (section 9) | met on r8's final netlists |
+| Scan shift through every chain | every chain | tile: 4 of 4 chains; top on r9's final netlists (tiles as their final netlist): 40 of 40 chains and all 44,940 scan flip-flops on a chain, the 32 chain heads included (r8: 44,908) | 3e639e8 (tile); 25e318f, run r9, `make check-scan-top` (runs/top_route.rst section 18); r8 (section 17) | met on r9's final netlists |
 | Four-state control outputs after reset | none unknown | tile 4 of 4; top 15 of 15 | 3e639e8 (tile); e2d80b2 and 52539d4 (top), `make check-xprop-*` | met |
-| Top setup and hold, every mode and corner (sign-off) | no negative slack | r8 (route with 1,008 violations): setup -0.2118 ns at SS (1,034 endpoints), -0.1071 ns at SS in shift mode; hold -0.0118 ns at SS, -0.0159 at TT, -0.0532 at FF; output hold -0.0093 ns at FF. r5 (routed clean): setup -0.2643 ns at SS, hold -0.0457 ns at SS | r8: a9b785c, `make signoff-lanes` and the whole `signoff run` (runs/top_route.rst sections 15, 17); r5: section 12 | open |
-| Flat timing across both levels | closes in every mode | r8, sign-off parasitics: func slow setup -312.8 ps (TNS -53.40 ns), hold -11.8 ps; func fast setup +117.1 ps, hold -53.2 ps; shift slow setup -107.1 ps; shift fast setup +520.3 ps; across the tiles' edges -312.8 ps setup at func slow (into u_tile_0's ls_wdata[15] through the tile's input hold buffer, not traced), hold +4.8 ps or more. r4: func slow setup -230.6 ps | r8: a9b785c `make flat-timing` (runs/top_route.rst section 17); r4: 9a42a09 (section 9) | open |
-| Static IR drop | 1% tile, 2% top, 3% total | tile 0.323% at 28.7 mW; top r8: 4.64% on VDD and 4.57% on VSS at 306 mW, at the supply pins of u_tile_1 and u_tile_7; r5: 3.50% and 2.12% at the lane buffers | 1adced4 and this build, tile `signoff run`; r8 (runs/top_route.rst section 15), r5 (section 12) | tile met; top open |
-| DRC and LVS | clean | tile: drc and lvs pass; top r8 (route bounded to 13 iterations, 1,008 router violations), whole `signoff run`: drc fails 9 of 12 items at the route's two dense spots (M6.W.2 1,029 markers, V7.M7.EN.1 251 and more, on 308 of 1,536 windows) and lvs finds 100 shorts; top r4: no router violation, the routing check passes and lvs finds no short, no drc run; top r3: drc 11 of 14 items fail | 1adced4, tile `signoff run`; r8 a9b785c whole `signoff run` (runs/top_route.rst section 17); r3, r4 (sections 7 to 9) | tile met; top open |
-| Port registers near the mean clock arrival (sign-off) | within 5% of the period (0.056 ns) | r8: 0.091 ns at SS (674 of 2,129 port registers over), 0.083 at TT and FF; r5: 0.109 ns at SS (132 over) | r8 (runs/top_route.rst section 15), r5 (section 12) | open |
-| Spine cross-sections | below 70% of tracks | r8 route: 65.4% beside the keep-out, 62.3% north of the south band, every cross-section below 70%; r2: 72.5% north of the south band | r8, a9b785c `make bus-plan` (runs/top_route.rst section 15); bd641a8, run r2 (doc/bus_plan.rst) | met on r8 |
+| Top setup and hold, every mode and corner (sign-off) | no negative slack | r9 (route with one violation against an obstruction): setup -0.2032 ns at SS (532 endpoints, into the lane buffers' write ports), -0.0246 ns at SS in shift mode; hold -0.0287 ns at SS, -0.0352 at TT, -0.0408 at FF; output hold met. r8 (route with 1,008 violations): setup -0.2118 ns at SS (1,034 endpoints), hold -0.0532 at FF | r9: 25e318f, whole `signoff run` (runs/top_route.rst section 18); r8: a9b785c (sections 15, 17) | open |
+| Flat timing across both levels | closes in every mode | r9, sign-off parasitics: func slow setup -239.8 ps (TNS -31.20 ns), hold -30.0 ps; func fast setup +90.7 ps, hold -41.3 ps; shift slow setup -24.6 ps; shift fast setup +569.2 ps; across the tiles' edges -239.8 ps setup at func slow (a broadcast net of 132 fF with 1.31 ns of slew at u_tile_0's ls_wdata pin, which the tile's Liberty view cannot show at the top) and -13.1 ps hold at func fast. r8: func slow setup -312.8 ps | r9: 25e318f `make flat-timing` (runs/top_route.rst section 18); r8: a9b785c (section 17) | open |
+| Static IR drop | 1% tile, 2% top, 3% total | tile 0.323% at 28.7 mW; top r9 (no short): 4.64% on VDD and 4.57% on VSS at 305.5 mW, at the supply pins of u_tile_1 and u_tile_7, as on r8; r5: 3.50% and 2.12% at the lane buffers | 1adced4 and this build, tile `signoff run`; r9 whole `signoff run` (runs/top_route.rst section 18), r5 (section 12) | tile met; top open |
+| DRC and LVS | clean | tile: drc and lvs pass; top r9 (25e318f, one router violation against the keep-out's obstruction): lvs finds no short, drc fails 2 of 5 items (M6.W.2 1,025 and V7.M7.EN.1 209 markers on 308 of 1,536 windows), both on the supply grid's stacked vias from M5 to M8; top r8 (route bounded, 1,008 violations): drc 9 of 12 items fail, lvs 100 shorts | 1adced4, tile `signoff run`; r9 and r8 whole `signoff run` (runs/top_route.rst sections 17, 18) | tile met; top open |
+| Port registers near the mean clock arrival (sign-off) | within 5% of the period (0.056 ns) | r9: 0.088 ns at SS (37 of 2,161 port registers over), 0.077 at TT, 0.068 at FF; r8: 0.091 ns at SS (674 over) | r9 (runs/top_route.rst section 18), r8 (section 15) | open |
+| Spine cross-sections | below 70% of tracks | r9 route: 64.3% beside the keep-out, every cross-section below 70%; r8: 65.4%; r2: 72.5% north of the south band | r9, 25e318f `make bus-plan` (runs/top_route.rst section 18); r8 (section 15); bd641a8, run r2 (doc/bus_plan.rst) | met on r9 |
 
 ## Tools
 
