@@ -76,7 +76,7 @@ endef
 # Stages
 # ============================================================================
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-global top-place top-picture top-check top-cts top-groute top-route top-eco top-eco-route top-final top-zoom
+.PHONY: top-views top-synth top-floorplan top-pdn top-global top-place top-picture top-check top-cts top-groute top-route top-eco top-eco-route top-final top-zoom top-pdn-drc
 
 # One session per corner, each from the tile's SDC without its driving cell.
 TOP_VIEW_RUN = TILE_DB=$(TOP_TILE_DB) TILE_SDC=$(ROOT)/flow/tcm_tile/tcm_tile.sdc \
@@ -216,6 +216,23 @@ top-zoom:
 	$(KLAYOUT) -zz -rd source=$(TOP_BUILD)/7_final.def -rd target=$(TOP_BUILD)/tcm_top_zoom.png \
 	  -rd width=800 -rd height=800 -rd window='$(TOP_ZOOM_WINDOW)' \
 	  -rd lefs='$(TOP_LEFS)' -r $(TOP_FLOW)/zoom_picture.py >$(TOP_BUILD)/logs/7_zoom.log 2>&1
+
+# Sign-off's drc on the power grid stage alone (runs/top_route.rst section
+# 18): the stage is written as 7_final.def and streamed as the final stage
+# is, so a change to pdn.tcl reaches drc without a whole build. The check's
+# gds/cells item fails by construction, since no standard cell is placed;
+# only the rule items speak for the grid. It overwrites 7_final.def and
+# 7_final.gds, so it refuses a build folder that holds a final stage:
+#   git worktree add ../grid HEAD && cd ../grid && make top-pdn-drc
+PDN_DRC_JOBS ?= 6
+top-pdn-drc:
+	@test ! -f $(TOP_BUILD)/7_final.odb || { echo "top-pdn-drc: $(TOP_BUILD) holds a final stage; run in a checkout of its own"; exit 1; }
+	$(MAKE) --no-print-directory -C $(ROOT) top-pdn
+	@test -f $(TILE_OUT)/7_final.gds || { echo "top-pdn-drc: no tile GDS in $(TILE_OUT)"; exit 1; }
+	@mkdir -p $(TOP_BUILD)/objects
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/pdn_def.log $(TOP_FLOW)/pdn_def.tcl >/dev/null
+	$(TOP_STREAM)
+	cd $(ROOT) && signoff run signoff/tcm_top.toml --only drc -D stage=3_pdn -j $(PDN_DRC_JOBS) --out build/signoff/pdn_drc
 
 # The final stage takes the route, or with TOP_ECO=1 the ECO's route. The
 # first ECO (run r4e) left timing worse than the route it started from

@@ -26,9 +26,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # cuts its M6 shape stood 1.54 um tall against the kit's largest M6 width of
 # 0.64 um: sign-off's drc found M6.W.2 and V7.M7.EN.1 on these stacks all
 # over r9's die. At six rows the M6 and M7 shapes are 0.44 um tall, and the
-# drc check of the grid alone (scripts/pdn_drc.sh) finds neither rule
+# drc check of the grid alone (make top-pdn-drc) finds neither rule
 # (runs/top_route.rst section 18). The stacks then have 6 cuts a layer instead
 # of 20; the static drop with them has not been measured on a routed top.
+# The core, tile and lane buffer grids share them.
+set m5_m8_vias {-cut_pitch {0.078 0.078} -max_rows 6}
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -37,7 +39,7 @@ add_pdn_stripe  -grid core -layer M8 -width 1.6  -spacing 1.6   -pitch 10.8 -off
 add_pdn_stripe  -grid core -layer M9 -width 1.6  -spacing 1.6   -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
+add_pdn_connect -grid core -layers {M5 M8} {*}$m5_m8_vias
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ============================================================================
@@ -47,7 +49,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # The tiles' supply pins are their M5 straps. The mesh's M8 straps cross
 # them and reach down through stacks on M6 and M7.
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells tcm_tile -halo {2 2 2 2}
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
+add_pdn_connect -grid tiles -layers {M5 M8} {*}$m5_m8_vias
 
 # ============================================================================
 # Lane buffers
@@ -61,7 +63,7 @@ add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo {2 2 2 2}
 add_pdn_stripe  -grid lanes -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 1.2
 add_pdn_connect -grid lanes -layers {M4 M5}
-add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
+add_pdn_connect -grid lanes -layers {M5 M8} {*}$m5_m8_vias
 
 pdngen
 

@@ -91,7 +91,7 @@ and 52539d4 (the tile chain heads, from the rtl and equiv checks) changed the to
 | Top setup and hold, every mode and corner (sign-off) | no negative slack | r9 (route with one violation against an obstruction): setup -0.2032 ns at SS (532 endpoints, into the lane buffers' write ports), -0.0246 ns at SS in shift mode; hold -0.0287 ns at SS, -0.0352 at TT, -0.0408 at FF; output hold met. r8 (route with 1,008 violations): setup -0.2118 ns at SS (1,034 endpoints), hold -0.0532 at FF | r9: 25e318f, whole `signoff run` (runs/top_route.rst section 18); r8: a9b785c (sections 15, 17) | open |
 | Flat timing across both levels | closes in every mode | r9, sign-off parasitics: func slow setup -239.8 ps (TNS -31.20 ns), hold -30.0 ps; func fast setup +90.7 ps, hold -41.3 ps; shift slow setup -24.6 ps; shift fast setup +569.2 ps; across the tiles' edges -239.8 ps setup at func slow (a broadcast net of 132 fF with 1.31 ns of slew at u_tile_0's ls_wdata pin, which the tile's Liberty view cannot show at the top) and -13.1 ps hold at func fast. r8: func slow setup -312.8 ps | r9: 25e318f `make flat-timing` (runs/top_route.rst section 18); r8: a9b785c (section 17) | open |
 | Static IR drop | 1% tile, 2% top, 3% total | tile 0.323% at 28.7 mW; top r9 (no short): 4.64% on VDD and 4.57% on VSS at 305.5 mW, at the supply pins of u_tile_1 and u_tile_7, as on r8; r5: 3.50% and 2.12% at the lane buffers | 1adced4 and this build, tile `signoff run`; r9 whole `signoff run` (runs/top_route.rst section 18), r5 (section 12) | tile met; top open |
-| DRC and LVS | clean | tile: drc and lvs pass; top r9 (25e318f, one router violation against the keep-out's obstruction): lvs finds no short, drc fails 2 of 5 items (M6.W.2 1,025 and V7.M7.EN.1 209 markers on 308 of 1,536 windows), both on the supply grid's stacked vias from M5 to M8, which pdn.tcl now builds with six rows of cuts (the grid alone then passes both rules, scripts/pdn_drc.sh; not yet in a routed top); top r8 (route bounded, 1,008 violations): drc 9 of 12 items fail, lvs 100 shorts | 1adced4, tile `signoff run`; r9 and r8 whole `signoff run` (runs/top_route.rst sections 17, 18) | tile met; top open |
+| DRC and LVS | clean | tile: drc and lvs pass; top r9 (25e318f, one router violation against the keep-out's obstruction): lvs finds no short, drc fails 2 of 5 items (M6.W.2 1,025 and V7.M7.EN.1 209 markers on 308 of 1,536 windows), both on the supply grid's stacked vias from M5 to M8, which pdn.tcl now builds with six rows of cuts (the grid alone then passes both rules, `make top-pdn-drc`; not yet in a routed top); top r8 (route bounded, 1,008 violations): drc 9 of 12 items fail, lvs 100 shorts | 1adced4, tile `signoff run`; r9 and r8 whole `signoff run` (runs/top_route.rst sections 17, 18) | tile met; top open |
 | Port registers near the mean clock arrival (sign-off) | within 5% of the period (0.056 ns) | r9: 0.088 ns at SS (37 of 2,161 port registers over), 0.077 at TT, 0.068 at FF; r8: 0.091 ns at SS (674 over) | r9 (runs/top_route.rst section 18), r8 (section 15) | open |
 | Spine cross-sections | below 70% of tracks | r9 route: 64.3% beside the keep-out, every cross-section below 70%; r8: 65.4%; r2: 72.5% north of the south band | r9, 25e318f `make bus-plan` (runs/top_route.rst section 18); r8 (section 15); bd641a8, run r2 (doc/bus_plan.rst) | met on r9 |
 
@@ -112,7 +112,7 @@ Icarus Verilog, KLayout, Python 3 and, for `make model` only, rumur (Debian pack
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's own scripts (scripts/signoff.sh) |
 | `make signoff-lanes` | the top's checks as parallel `signoff run --only` lanes, each in a folder of its own (scripts/signoff_lanes.sh); a lane with a failed or open check counts as failed, and only a whole run gives the verdict |
 | `make bus-plan` | spine cross-sections from the top's global route |
-| `scripts/pdn_drc.sh` | sign-off's drc check on the top's power grid stage alone, in a checkout of its own (its gds/cells item fails by construction) |
+| `make top-pdn-drc` | sign-off's drc check on the top's power grid stage alone, streamed as the final stage is, in a checkout of its own (its gds/cells item fails by construction) |
 | `make tile-budgets` | the tile's port budgets at every position in the top (doc/tile_budgets.rst) |
 | `make tile-cts tile-route tile-final tile-views` | the tile's later stages and its views for the top |
 | `make check-targets-tile`, `make check-targets-top` | the project's own target checks |
