@@ -73,7 +73,7 @@ and 52539d4 (the tile chain heads, from the rtl and equiv checks) changed the to
 | Sustained gather rate, turbo stream (RTL) | at least 0.6 per cycle | 0.958 | 1adced4, tile `signoff run` (bench) | met on RTL |
 | Conflict-free gather latency (RTL) | at most 16 cycles | 13 | 1adced4, tile `signoff run` (bench) | met on RTL |
 | Latency spread over banks (RTL) | 0 | 0 | 1adced4, tile `signoff run` (bench) | met on RTL |
-| Rate on gate-level netlists | at least 0.6 | tile: the bench passes on the tile's synthesized and final netlists (gatesim 22 of 22); top: gatesim passes on the synthesized netlist and on the final netlists of r3, r4 and r8 (r4 and r8: 22 of 22 items) | 1adced4 (tile); r3 and r4, top `signoff run` (runs/top_route.rst sections 7, 8); r8, `make signoff-lanes` (section 15) | met |
+| Rate on gate-level netlists | at least 0.6 | tile: the bench passes on the tile's synthesized and final netlists (gatesim 22 of 22); top: gatesim passes on the synthesized netlist and on the final netlists of r3, r4, r8 and r9 (r4, r8 and r9: 22 of 22 items) | 1adced4 (tile); r3 and r4, top `signoff run` (runs/top_route.rst sections 7, 8); r8, `make signoff-lanes` (section 15); r9, 25e318f whole `signoff run` (section 18) | met |
 | Mutants caught | 26 of 30, 14 of 20 control | top 30 of 30, 18 of 20 (survivors 102 and 109 break nothing that the documents state, or only a reset shorter than they allow); tile 29 of 30, 20 of 20 | eecc2a3 bench on the RTL of 3af4fa3, `signoff --only mutants` (top); 1adced4 (tile) | met |
 | Coverage, lines and branches | 90% | top: passes (3 of 3 items); tile: 100% and 100% | b55aa15 RTL, `signoff --only coverage` (top); 1adced4 (tile) | met |
 | Reference model rate, depth 16 / 32 / 48 | at least 0.6 | 0.962 / 0.962 / 0.962 | 3a1a738, `python3 model/tcm_ref.py rates` | met in the model |
