@@ -187,6 +187,8 @@ is undefined from retire to its next write, so reading stale data is an error.
 ----------------------
 
 The model leaves out the front stages and the return network (their timing is covered by any lane write order), the
+lane write register (plan section 2.3), whose outputs are the model's lane writes, so that it delays the return
+network by one edge and is covered in the same way, the
 real tag values (the ticket stands for the tag), and lanes 2 to 7, which behave as lanes 0 and 1.
 
 4 Reference model
@@ -207,7 +209,7 @@ beats raises an error, because the specification leaves it out.
 ``tcm_ref.Pipeline`` steps the gather path one clock edge at a time: the input register, the hash register and sorter
 (at most two elements per bank a cycle, each with a gather queue credit), two stations, the tile input register, the
 gather queues, the bank arbiters with the two-beat room rule, the SRAM stage, the return buffers with their bypass,
-the return stations, the landing FIFOs, eight round-robin lane arbiters and the in-order retire with the read stage
+the return stations, the landing FIFOs, eight round-robin lane arbiters, the lane write register and the in-order retire with the read stage
 and the response register. The credit timing is listed below.
 
 ==========================  =================================================================
@@ -226,7 +228,7 @@ accepted to the last response taken, with ``vc_resp_ready`` high.
 -----------
 
 The command ``python3 model/tcm_ref.py rates`` (part of ``make model-ref``) gives the latency and the rates below.
-A conflict-free gather is answered 13 cycles after its request for all 16 rotations of eight banks and for the even
+A conflict-free gather is answered 14 cycles after its request for all 16 rotations of eight banks and for the even
 and odd bank sets, with a spread of 0.
 
 The gather rate against the gather queue depth, with landing FIFOs of 6 and return buffers of 4, is listed below.
@@ -234,13 +236,13 @@ The gather rate against the gather queue depth, with landing FIFOs of 6 and retu
 ============================================  ========  ==========  ==========  ==========
 Workload                                      Gathers   Depth 16    Depth 32    Depth 48
 ============================================  ========  ==========  ==========  ==========
-Turbo interleaver stream (N = 2400, L = 24)   300       0.962       0.962       0.962
-Random gathers (seed 1)                       2,000     0.845       0.845       0.845
+Turbo interleaver stream (N = 2400, L = 24)   300       0.958       0.958       0.958
+Random gathers (seed 1)                       2,000     0.844       0.844       0.844
 Banks 0 to 7, lane *i* to bank *i*            2,000     0.994       0.994       0.994
 ============================================  ========  ==========  ==========  ==========
 
 The turbo stream is taken one gather a cycle. With the hash at its reset value no gather of it has two elements in
-one bank, so the sorter never holds an element and the rate is set by the port. The 12 cycles of the first
+one bank, so the sorter never holds an element and the rate is set by the port. The 13 cycles of the first
 gather's latency are the whole shortfall from 1 in the figure. Random gathers are held back by the sorter's limit of
 two elements per bank a cycle (a gather with three elements in one bank takes two cycles), not by the queue depth.
 The depth therefore does not set the rate between 16 and 48.
@@ -263,7 +265,7 @@ Landing FIFO depth     Return buffer depth     Rate
 
 ``python3 model/test_tcm_ref.py`` runs ten checks and exits with 1 if any fails. They cover hand-worked hash
 examples, the hash keeping each row a permutation of the banks, the interleaver's first addresses and window order,
-loads, stores and gathers, AXI bursts and errors, the latency of 13, the cycle model's responses against the
+loads, stores and gathers, AXI bursts and errors, the latency of 14, the cycle model's responses against the
 functional model under a hash and response stalls, the credit loops' effect on the peak rate, the turbo rate target
 and the order of responses after a long stall. The hash check was seen to fail with a hash that used the rows of
 ``H`` in reverse order, and the credit check with a return credit one cycle late.

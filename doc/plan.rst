@@ -30,7 +30,7 @@ Lane buffers               8 ``fakeregfile_32x46``, one per lane, one entry per 
 Requests in flight         32 (one slot each)
 Peak rate                  one gather per cycle without bank conflicts
 Sustained rate             at least 0.6 gathers per cycle on the turbo interleaver stream
-Gather latency             13 cycles planned, the specification's bound 16, the same to all banks
+Gather latency             14 cycles (13 planned), the specification's bound 16, the same to all banks
 Gather queue depth         ``GATHER_QUEUE_DEPTH``, 48 (32 planned, 16 to 48 allowed; set from the synthesized cell count)
 Cells                      about 20,000 per tile and 24,000 in the top (estimates)
 =========================  ===============================================================
@@ -122,16 +122,21 @@ Edge   Register loaded                                                Place
 7      SRAM data, half select, tile output register                   tile
 8      return station                                                 spine
 9      landing FIFO written                                           south band
-10     lane arbiter, lane buffer written, lane-written bit set        south band
-11     head slot complete, lane buffer read address captured          south band
-12     response register loaded                                       south band
-13     ``vc_resp_valid`` sampled high                                 south band
+10     lane arbiter, lane write register                              south band
+11     lane buffer written, lane-written bit set                      south band
+12     head slot complete, lane buffer read address captured          south band
+13     response register loaded                                       south band
+14     ``vc_resp_valid`` sampled high                                 south band
 =====  =============================================================  ==========
 
-The planned latency is 13 cycles, which leaves three cycles under the specification's bound of 16. The sorter is the
-longest stage (about 0.95 ns, estimated) and can be split into two stages if placed timing needs it, which makes the
-latency 14. The lane buffer's read data appear one cycle after its read address is captured, and edge 12 accounts
-for that cycle.
+The latency is 14 cycles, which leaves two cycles under the specification's bound of 16. The plan had 13: the lane
+write register at edge 10 was added after run r9, whose sign-off found the lane buffers' write ports 203 ps short
+at SS behind the lane arbiters' 16-to-1 selection, with hold delay for the lane buffers' 50 ps hold time on the same
+wires (runs/top_route.rst section 18). The register stands beside the lane buffer, and the write and its lane-written
+bit still take effect at the same edge, so a retire reads every lane of its vector after its write. The sorter is
+the longest stage (about 0.95 ns, estimated) and could be split into two stages if placed timing needed it, which
+would make the latency 15. The lane buffer's read data appear one cycle after its read address is captured, and
+edge 13 accounts for that cycle.
 
 Two loops must close in one cycle. The first is the bank grant, which reads the queue heads, the weights, the
 pass-over counters and the return buffer space. The second is the completion and retire loop, which reads the lane

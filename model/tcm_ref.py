@@ -229,6 +229,7 @@ class Pipeline:
         return_returns = collections.defaultdict(lambda: [0] * BANKS)
         landing = [collections.deque() for _ in range(BANKS)]
         lane_pointer = [0] * LANES
+        lane_write = [None] * LANES
 
         # retire
         head = tail = count = outstanding = 0
@@ -260,16 +261,24 @@ class Pipeline:
             else:
                 next_read_stage = None if stage_moves else read_stage
 
+            # lane write stage: the beat that a lane arbiter took at the
+            # previous edge is written now, with its lane-written bit
+            for lane in range(LANES):
+                beat = lane_write[lane]
+                if beat is not None:
+                    assert slot_tag[beat.slot] is not None, "lane data for a free slot"
+                    assert not lane_written[beat.slot] >> lane & 1, "lane written twice"
+                    lane_written[beat.slot] |= 1 << lane
+                    lane_data[beat.slot][lane] = beat.data
+
             # lane arbiters, round robin over the landing FIFO heads
+            lane_write = [None] * LANES
             for lane in range(LANES):
                 for step in range(BANKS):
                     bank = (lane_pointer[lane] + step) % BANKS
                     if landing[bank] and landing[bank][0].lane == lane:
                         beat = landing[bank].popleft()
-                        assert slot_tag[beat.slot] is not None, "lane data for a free slot"
-                        assert not lane_written[beat.slot] >> lane & 1, "lane written twice"
-                        lane_written[beat.slot] |= 1 << lane
-                        lane_data[beat.slot][lane] = beat.data
+                        lane_write[lane] = beat
                         return_returns[edge + 3][bank] += 1
                         lane_pointer[lane] = (bank + 1) % BANKS
                         break

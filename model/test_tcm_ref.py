@@ -130,7 +130,7 @@ def conflict_free_latency():
     for first in range(ref.BANKS):
         indices = [2 * ((first + lane) % ref.BANKS) for lane in range(8)]
         result = ref.Pipeline(memory).run([(0, indices)])
-        assert ref.latency(result) == 13, (first, ref.latency(result))
+        assert ref.latency(result) == 14, (first, ref.latency(result))
 
 
 @check

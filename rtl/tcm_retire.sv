@@ -54,6 +54,10 @@ module tcm_retire
   logic [4:0]                  read_tag;
   logic                        resp_load;
   logic [31:0]                 lane_read [LANES];
+  logic [LANES-1:0]            lw_valid_q;
+  logic [LANES-1:0]            lw_ack_q;
+  logic [5*LANES-1:0]          lw_slot_q;
+  logic [32*LANES-1:0]         lw_data_q;
 
   // ==========================================================================
   // Slot ring
@@ -123,6 +127,41 @@ module tcm_retire
   assert property (@(posedge clk) disable iff (!rst_n) head_select == SLOTS'(1) << head);
 
   // ==========================================================================
+  // Lane write stage
+  // ==========================================================================
+  // The lane writes from the return unit are registered before they reach
+  // the lane buffers and the lane-written bits. A lane buffer's write port
+  // then sees a register beside it instead of the return unit's 16-to-1
+  // selection, whose short paths needed hold delay for the buffer's hold
+  // time on the same wires as its long ones. A vector completes one cycle
+  // later; the write and its lane-written bit still take effect at the same
+  // edge, so a retire reads every lane of its vector after the write.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lw_valid_q <= '0;
+    end else begin
+      lw_valid_q <= lw_valid;
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_write
+    logic write_gclk;
+
+    tcm_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (lw_valid[l]),
+      .scan_enable (scan_enable),
+      .gclk        (write_gclk)
+    );
+
+    always_ff @(posedge write_gclk) begin
+      lw_ack_q[l]            <= lw_ack[l];
+      lw_slot_q[5*l +: 5]    <= lw_slot[5*l +: 5];
+      lw_data_q[32*l +: 32]  <= lw_data[32*l +: 32];
+    end
+  end
+
+  // ==========================================================================
   // Lane-written bits
   // ==========================================================================
   // A store acknowledgement on even lane L also marks lane L + 1, and lane
@@ -132,10 +171,10 @@ module tcm_retire
 
     for (genvar l = 0; l < LANES; l++) begin : g_set
       if (l % 2 == 1) begin : g_odd
-        assign lane_set[l] = (lw_valid[l] && lw_slot[5*l +: 5] == SLOT_BITS'(s))
-                          || (lw_valid[l-1] && lw_ack[l-1] && lw_slot[5*(l-1) +: 5] == SLOT_BITS'(s));
+        assign lane_set[l] = (lw_valid_q[l] && lw_slot_q[5*l +: 5] == SLOT_BITS'(s))
+                          || (lw_valid_q[l-1] && lw_ack_q[l-1] && lw_slot_q[5*(l-1) +: 5] == SLOT_BITS'(s));
       end else begin : g_even
-        assign lane_set[l] = lw_valid[l] && lw_slot[5*l +: 5] == SLOT_BITS'(s);
+        assign lane_set[l] = lw_valid_q[l] && lw_slot_q[5*l +: 5] == SLOT_BITS'(s);
       end
     end
 
@@ -170,9 +209,9 @@ module tcm_retire
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     tcm_lane_sram u_sram (
       .clk           (clk),
-      .write_enable  (lw_valid[l] && !lw_ack[l]),
-      .write_address (lw_slot[5*l +: 5]),
-      .write_data    (lw_data[32*l +: 32]),
+      .write_enable  (lw_valid_q[l] && !lw_ack_q[l]),
+      .write_address (lw_slot_q[5*l +: 5]),
+      .write_data    (lw_data_q[32*l +: 32]),
       .read_enable   (retire),
       .read_address  (head),
       .read_data     (lane_read[l])

@@ -130,7 +130,8 @@ end;
 -- ============================================================================
 
 -- Inputs of the cycle: a gather and a load/store offered by the core, one
--- lane write per lane from the lane arbiters, and vc_resp_ready.
+-- lane write per lane from the lane write register (the lane arbiters'
+-- choice of the edge before), and vc_resp_ready.
 ruleset gather_valid : boolean;
         ls_offer     : LsOffer;
         lane0        : Lane0Input;
