@@ -65,18 +65,20 @@ The picture above is a 70 x 70 um window of r4's routed top at the spine's botto
 runs/tcm_top_r8_zoom.png.
 
 The RTL is frozen at b55aa15. Later RTL changes need a reason from a report, a review or a failing test, and CI runs
-coverage and mutants on every landing. Since the freeze, e2d80b2 (the hash copy's reset term, from r7's global route)
-and 52539d4 (the tile chain heads, from the rtl and equiv checks) changed the top's RTL.
+coverage and mutants on every landing. Since the freeze, e2d80b2 (the hash copy's reset term, from r7's global route),
+52539d4 (the tile chain heads, from the rtl and equiv checks) and b4c92c0 (the lane write register, from r9's
+sign-off: -203.2 ps at SS into the lane buffers' write ports) changed the top's RTL. With b4c92c0 the bench passes
+15 of 15 items, coverage 3 of 3 and mutants 2 of 2, with the same two surviving control mutants (102 and 109).
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Sustained gather rate, turbo stream (RTL) | at least 0.6 per cycle | 0.958 | 1adced4, tile `signoff run` (bench) | met on RTL |
-| Conflict-free gather latency (RTL) | at most 16 cycles | 13 | 1adced4, tile `signoff run` (bench) | met on RTL |
-| Latency spread over banks (RTL) | 0 | 0 | 1adced4, tile `signoff run` (bench) | met on RTL |
+| Sustained gather rate, turbo stream (RTL) | at least 0.6 per cycle | 0.955 (0.958 before the lane write register) | b4c92c0, top `signoff run --only lock,design,bench,coverage,mutants` (bench); 1adced4, tile `signoff run` (bench) | met on RTL |
+| Conflict-free gather latency (RTL) | at most 16 cycles | 14 (13 before the lane write register) | b4c92c0, top `signoff run --only lock,design,bench,coverage,mutants` (bench); 1adced4 (13) | met on RTL |
+| Latency spread over banks (RTL) | 0 | 0 | b4c92c0 and 1adced4 (bench) | met on RTL |
 | Rate on gate-level netlists | at least 0.6 | tile: the bench passes on the tile's synthesized and final netlists (gatesim 22 of 22); top: gatesim passes on the synthesized netlist and on the final netlists of r3, r4, r8 and r9 (r4, r8 and r9: 22 of 22 items) | 1adced4 (tile); r3 and r4, top `signoff run` (runs/top_route.rst sections 7, 8); r8, `make signoff-lanes` (section 15); r9, 25e318f whole `signoff run` (section 18) | met |
-| Mutants caught | 26 of 30, 14 of 20 control | top 30 of 30, 18 of 20 (survivors 102 and 109 break nothing that the documents state, or only a reset shorter than they allow); tile 29 of 30, 20 of 20 | eecc2a3 bench on the RTL of 3af4fa3, `signoff --only mutants` (top); 1adced4 (tile) | met |
-| Coverage, lines and branches | 90% | top: passes (3 of 3 items); tile: 100% and 100% | b55aa15 RTL, `signoff --only coverage` (top); 1adced4 (tile) | met |
-| Reference model rate, depth 16 / 32 / 48 | at least 0.6 | 0.962 / 0.962 / 0.962 | 3a1a738, `python3 model/tcm_ref.py rates` | met in the model |
+| Mutants caught | 26 of 30, 14 of 20 control | top 30 of 30, 18 of 20 (survivors 102 and 109 break nothing that the documents state, or only a reset shorter than they allow); tile 29 of 30, 20 of 20 | b4c92c0, `signoff --only mutants` (top, 30 of 30 and 18 of 20 again); eecc2a3 on the RTL of 3af4fa3; 1adced4 (tile) | met |
+| Coverage, lines and branches | 90% | top: passes (3 of 3 items); tile: 100% and 100% | b4c92c0 and b55aa15 RTL, `signoff --only coverage` (top); 1adced4 (tile) | met |
+| Reference model rate, depth 16 / 32 / 48 | at least 0.6 | 0.958 / 0.958 / 0.958 (latency 14) | b4c92c0, `python3 model/tcm_ref.py rates` | met in the model |
 | Protocol models | no error | no error found | 3a1a738, `make model` | met |
 | Tile cells (estimate about 20,000) | `GATHER_QUEUE_DEPTH` 16 to 48 | 10,791 / 13,093 / 15,626 synthesized at 16 / 32 / 48 | runs/tile_place_depth32.rst, runs/signoff.csv | below the estimate at every depth; 48 chosen |
 | Top cells (estimate about 16,000; plan 24,000) | | 47,387 synthesized, 12,417 flip-flops | b55aa15, `make top-synth` | over the estimate; the landing FIFOs, read buffer and stations hold most of it |
