@@ -94,7 +94,7 @@ The findings, their fixes and the runs that cover them are listed below.
      - The lane buffer's read data appear a cycle after its read address is captured, and the response comes at
        cycle 13, not 12.
      - low
-     - The latency count includes that cycle (13 planned, 3 spare).
+     - The latency count includes that cycle (13 planned, 3 spare; 14 with the lane write register of b4c92c0, 2 spare).
      - ``test=latency``
    * - R11
      - With ``scan_enable`` held at 1 in the flow's constraints, OpenSTA passes no edge through the clock gates and

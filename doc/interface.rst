@@ -170,7 +170,7 @@ store       2                   all zero, sent once all four words are written
 
 A gather is conflict-free when its eight samples lie in eight different banks, nothing else is in the block and
 ``vc_resp_ready`` is high. If such a gather is accepted at rising edge 0, ``vc_resp_valid`` is sampled high with its
-response at edge 13. This holds for any set of eight banks, and the spread of the latency over banks is 0. The
+response at edge 14. This holds for any set of eight banks, and the spread of the latency over banks is 0. The
 specification's bound is 16 cycles. A stream of conflict-free gathers is accepted at one gather per cycle and
 answered at one response per cycle. On the turbo interleaver stream of doc/plan.rst, section 1.2, the block sustains
 at least 0.6 gathers per cycle. Loads, stores and gathers with bank conflicts have no latency bound of their own.
