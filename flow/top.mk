@@ -76,7 +76,7 @@ endef
 # Stages
 # ============================================================================
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-global top-place top-picture top-check top-cts top-groute top-route top-eco top-eco-route top-final top-zoom top-pdn-drc
+.PHONY: top-views top-synth top-floorplan top-pdn top-global top-place top-picture top-check top-cts top-groute top-route top-eco top-eco-route top-final top-zoom top-pdn-drc top-ir-probe
 
 # One session per corner, each from the tile's SDC without its driving cell.
 TOP_VIEW_RUN = TILE_DB=$(TOP_TILE_DB) TILE_SDC=$(ROOT)/flow/tcm_tile/tcm_tile.sdc \
@@ -233,6 +233,15 @@ top-pdn-drc:
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/pdn_def.log $(TOP_FLOW)/pdn_def.tcl >/dev/null
 	$(TOP_STREAM)
 	cd $(ROOT) && signoff run signoff/tcm_top.toml --only drc -D stage=3_pdn -j $(PDN_DRC_JOBS) --out build/signoff/pdn_drc
+
+# Static drop of the power grid stage with only the tiles and lane buffers
+# drawing (scripts/ir_probe.tcl, runs/top_route.rst section 19): a way to
+# compare grids before a whole build. Sign-off's ir check judges the final
+# database.
+top-ir-probe: top-pdn
+	cd $(ROOT) && IR_PROBE_DB=$(TOP_BUILD)/3_pdn.odb IR_PROBE_OUT=$(TOP_BUILD)/objects/ir_probe \
+	  $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/ir_probe.tcl 2>&1 | tee $(TOP_BUILD)/logs/ir_probe.log | grep FLW-064; \
+	  test $${PIPESTATUS[0]} -eq 0
 
 # The final stage takes the route, or with TOP_ECO=1 the ECO's route. The
 # first ECO (run r4e) left timing worse than the route it started from
