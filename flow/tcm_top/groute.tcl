@@ -41,9 +41,16 @@ global_route \
 # and an unbounded setup repair at this stage ran for 20 minutes with its
 # worst path unchanged at -160 ps. Both repairs are bounded, and the last
 # misses are left to an ECO on the routed database.
+#
+# The detailed route and its extraction then cost the worst paths some
+# 60 to 90 ps: run r10 read -27.5 ps (TNS -0.92 ns) here and -95.9 ps (TNS
+# -17.4 ns) on its final database with the flow's extraction, on the lane
+# write registers, the DMA read buffer and the AXI slave's input paths
+# (runs/top_route.rst section 19). The repair therefore works to a margin
+# of 60 ps.
 estimate_parasitics -global_routing
 repair_design_lifted
-repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 200 -verbose
+repair_timing -setup -setup_margin 60 -repair_tns 10 -max_iterations 200 -verbose
 
 # As after the tree, hold keeps 10 ps for flat timing, and the kit's delay
 # cells are freed for this repair only.
