@@ -3,10 +3,10 @@ tcm_tile,bench_apb_reset_commits_applied,3
 tcm_tile,bench_apb_reset_commits_cancelled,3
 tcm_tile,bench_checked_elements,2400
 tcm_tile,bench_core_reset_burst_conflicts,127
-tcm_tile,bench_cycles,1086
-tcm_tile,bench_gather_latency_cycles,13
+tcm_tile,bench_cycles,1089
+tcm_tile,bench_gather_latency_cycles,14
 tcm_tile,bench_gather_latency_spread_cycles,0
-tcm_tile,bench_gathers_per_cycle,0.958
+tcm_tile,bench_gathers_per_cycle,0.955
 tcm_tile,bench_latency_gathers,86
 tcm_tile,bench_max_in_flight,32
 tcm_tile,bench_peak_accept_per_cycle,1
@@ -25,8 +25,8 @@ tcm_tile,bench_weights_gather_turn_ratio_most,4
 tcm_tile,bench_weights_ls_turn_ratio_least,0.245
 tcm_tile,bench_weights_ls_turn_ratio_most,0.25
 tcm_tile,bench_weights_ls_wait_cycles,1
-tcm_tile,bench_workload_end_ns,1208.2
-tcm_tile,bench_workload_start_ns,855.7
+tcm_tile,bench_workload_end_ns,1211.6
+tcm_tile,bench_workload_start_ns,858
 tcm_tile,cell_area_um2,2828.51
 tcm_tile,core_area_um2,9888.74
 tcm_tile,die_area_um2,10338.2
@@ -34,7 +34,7 @@ tcm_tile,excepted_endpoints,0
 tcm_tile,exceptions,2
 tcm_tile,hold_slack_ns,0.003914
 tcm_tile,period_ns,1.111
-tcm_tile,power_mw,28.6752
+tcm_tile,power_mw,28.6742
 tcm_tile,setup_slack_ns,0.132357
 tcm_tile,synth_cells,15626
 tcm_tile,timed_endpoints,17340
@@ -43,10 +43,10 @@ tcm_top,bench_apb_reset_commits_applied,3
 tcm_top,bench_apb_reset_commits_cancelled,3
 tcm_top,bench_checked_elements,2400
 tcm_top,bench_core_reset_burst_conflicts,127
-tcm_top,bench_cycles,1086
-tcm_top,bench_gather_latency_cycles,13
+tcm_top,bench_cycles,1089
+tcm_top,bench_gather_latency_cycles,14
 tcm_top,bench_gather_latency_spread_cycles,0
-tcm_top,bench_gathers_per_cycle,0.958
+tcm_top,bench_gathers_per_cycle,0.955
 tcm_top,bench_latency_gathers,86
 tcm_top,bench_max_in_flight,32
 tcm_top,bench_peak_accept_per_cycle,1
@@ -65,18 +65,18 @@ tcm_top,bench_weights_gather_turn_ratio_most,4
 tcm_top,bench_weights_ls_turn_ratio_least,0.245
 tcm_top,bench_weights_ls_turn_ratio_most,0.25
 tcm_top,bench_weights_ls_wait_cycles,1
-tcm_top,bench_workload_end_ns,1208.2
-tcm_top,bench_workload_start_ns,855.7
-tcm_top,cell_area_um2,11401
-tcm_top,core_area_um2,145831
-tcm_top,die_area_um2,147706
+tcm_top,bench_workload_end_ns,1211.6
+tcm_top,bench_workload_start_ns,858
+tcm_top,cell_area_um2,11943.8
+tcm_top,core_area_um2,146326
+tcm_top,die_area_um2,148206
 tcm_top,excepted_endpoints,488
 tcm_top,exceptions,15
-tcm_top,hold_slack_ns,-0.040756
+tcm_top,hold_slack_ns,-0.042782
 tcm_top,max_delays_ns,1.111
 tcm_top,period_ns,1.111
-tcm_top,power_mw,305.547
-tcm_top,setup_slack_ns,-0.203185
-tcm_top,synth_cells,47260
-tcm_top,timed_endpoints,58472
-tcm_top,wire_length_um,1.50595e+06
+tcm_top,power_mw,306.084
+tcm_top,setup_slack_ns,-0.090148
+tcm_top,synth_cells,47923
+tcm_top,timed_endpoints,59744
+tcm_top,wire_length_um,1.51504e+06

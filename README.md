@@ -18,7 +18,8 @@ doc/models.rst and the integration notes doc/integration.rst.
 The design is **not signed off**. The tile `tcm_tile` is signed off: its whole `signoff run` at 1adced4, on the
 routed database of run f1, ends in SIGNOFF PASS with its figures recorded in runs/signoff.csv (runs/tile_signoff.rst). On this machine's build
 (run r8's tile), the whole run at 5766883 ends in SIGNOFF PASS again, 28 checks with the record check, and the same figures,
-and so does the whole run on the checkout of r9's records (27 passed, runs/top_route.rst section 18).
+and so does the whole run on the checkout of r9's records (27 passed, runs/top_route.rst section 18) and the whole
+`signoff run --record` at fcdfe53 after the lane write register (27 passed; the bench's latency 14 and rate 0.955 recorded, section 19).
 
 The top `tcm_top` has been carried to GDS and judged by sign-off, and fails several checks (runs/top_route.rst
 sections 7 to 12). Runs r4 (976d081) and r5 (90f7e21) routed with no router violation. Sign-off on r4 passes lvs,
@@ -53,6 +54,23 @@ violation, a wire against the keep-out's obstruction. Flat timing finds -0.240 n
 whose 1.31 ns slew at the tile pin the tile's Liberty view cannot show. runs/tcm_top_r9_route.png and
 runs/tcm_top_r9_zoom.png are r9's pictures.
 
+Run r10 (runs/top_route.rst section 19, flow of 182bad3 on the RTL of b4c92c0, whole sign-off at fcdfe53) answers three
+findings of r9. The lane buffers' write ports take a register of their own (b4c92c0, latency 14). Over the tiles and
+lane buffers the supply mesh has M8 straps at 2.16 um and an M9 mesh at 5.4 um: OpenROAD's static solver feeds a
+macro's supply straps at their mid-height, up to 5.4 um of narrow strap from r9's nearest stack (own probe, `make
+top-ir-probe`). Each tile data input's Liberty view has a 100 ps slew limit, so the top buffers its broadcast nets.
+Its whole `signoff run --record` ends in SIGNOFF FAIL with 22 checks passed. The static drop is 1.65% (r9: 4.64%), and
+drc passes every rule item on the windows that it drew. ir and drc fail only on their stale pending rows, which are now
+removed. levels failed on the tile's report, whose record still held latency 13; with the tile's record redone (SIGNOFF PASS,
+27 checks) `--only levels` passes.
+Open on r10: setup -0.090 ns at SS (583 endpoints; r9: -0.203), from the landing FIFO heads into the lane write
+register and the DMA read buffer, with capture clocks that the route left up to 93 ps early; hold -0.043 ns into scan
+inputs; port skew 0.078 ns; slew on 209 pins (worst at two constant AXI outputs); and two router violations on the
+keep-out's south edge, which lies off the routing grid. Flat timing now meets across every tile edge at the slow corner
+(+18.4 ps; r9: -239.8 ps). Run r11 repeats r10 from its clock tree with a 60 ps setup margin at the global route, and
+its final database reads -0.0745 ns with the flow's extraction (r10: -0.0959). runs/tcm_top_r10_route.png and
+runs/tcm_top_r10_zoom.png are r10's pictures.
+
 The ECO stages of 9a42a09 (`make top-eco top-eco-route`, run r4e, section 10) left timing worse than the route they
 started from, so `make top-final` takes the plain route, and `TOP_ECO=1` the ECO's. Every open item of the top
 stands in signoff/pending with its figure and cause.
@@ -81,21 +99,21 @@ sign-off: -203.2 ps at SS into the lane buffers' write ports) changed the top's 
 | Reference model rate, depth 16 / 32 / 48 | at least 0.6 | 0.958 / 0.958 / 0.958 (latency 14) | b4c92c0, `python3 model/tcm_ref.py rates` | met in the model |
 | Protocol models | no error | no error found | 3a1a738, `make model` | met |
 | Tile cells (estimate about 20,000) | `GATHER_QUEUE_DEPTH` 16 to 48 | 10,791 / 13,093 / 15,626 synthesized at 16 / 32 / 48 | runs/tile_place_depth32.rst, runs/signoff.csv | below the estimate at every depth; 48 chosen |
-| Top cells (estimate about 16,000; plan 24,000) | | 47,387 synthesized, 12,417 flip-flops | b55aa15, `make top-synth` | over the estimate; the landing FIFOs, read buffer and stations hold most of it |
+| Top cells (estimate about 16,000; plan 24,000) | | 47,939 synthesized (with the lane write register; b55aa15: 47,387, 12,417 flip-flops); 70,076 on r10's final database | b4c92c0, run r10 (`make top-synth`, `make check-targets-top`) | over the estimate; the landing FIFOs, read buffer and stations hold most of it |
 | Tile placed setup WNS, slow corner | at least -0.055 ns at placement | +0.022 ns | runs/tile_route.rst, run p11 | met |
 | Tile signed-off setup and hold, every mode and corner | no negative slack | setup +0.132 ns, hold +0.004 ns | 1adced4, tile `signoff run` | met |
-| Top placed setup WNS, slow corner | at least -0.055 ns at placement | +0.001 ns (TNS 0) | 25e318f, run r9 (runs/top_route.rst section 18); s2w: -0.032 ns (runs/top_place.rst) | met |
+| Top placed setup WNS, slow corner | at least -0.055 ns at placement | +0.0024 ns (TNS 0) | 182bad3, run r10 (runs/top_route.rst section 19); r9: +0.001 ns | met |
 | Tile utilization | 54% | 54.0% at floorplan, 54.57% placed | 7bd2ae2 `make check-targets-tile`; run p11 | met |
-| SLVT share | at most 32% per level | tile 6.0%; top 9.2% on r9's final database | 7bd2ae2 (tile), 25e318f run r9 (top), `make check-targets-*` | met |
+| SLVT share | at most 32% per level | tile 6.0%; top 9.2% on r10's final database | 7bd2ae2 (tile); fcdfe53, run r10, `make check-targets-top` (top) | met |
 | Channels between tiles | at most 12 um | 10.80 um widest | 21bca5a, run s2w, `make check-targets-top` | met |
-| Scan shift through every chain | every chain | tile: 4 of 4 chains; top on r9's final netlists (tiles as their final netlist): 40 of 40 chains and all 44,940 scan flip-flops on a chain, the 32 chain heads included (r8: 44,908) | 3e639e8 (tile); 25e318f, run r9, `make check-scan-top` (runs/top_route.rst section 18); r8 (section 17) | met on r9's final netlists |
+| Scan shift through every chain | every chain | tile: 4 of 4 chains; top on r10's final netlists (tiles as their final netlist): 40 of 40 chains and all 45,252 scan flip-flops on a chain (r9: 44,940; the 312 more are the lane write register) | 3e639e8 (tile); fcdfe53, run r10, `make check-scan-top` (runs/top_route.rst section 19) | met on r10's final netlists |
 | Four-state control outputs after reset | none unknown | tile 4 of 4; top 15 of 15 | 3e639e8 (tile); e2d80b2 and 52539d4 (top), `make check-xprop-*` | met |
-| Top setup and hold, every mode and corner (sign-off) | no negative slack | r9 (route with one violation against an obstruction): setup -0.2032 ns at SS (532 endpoints, into the lane buffers' write ports), -0.0246 ns at SS in shift mode; hold -0.0287 ns at SS, -0.0352 at TT, -0.0408 at FF; output hold met. r8 (route with 1,008 violations): setup -0.2118 ns at SS (1,034 endpoints), hold -0.0532 at FF | r9: 25e318f, whole `signoff run` (runs/top_route.rst section 18); r8: a9b785c (sections 15, 17) | open |
-| Flat timing across both levels | closes in every mode | r9, sign-off parasitics: func slow setup -239.8 ps (TNS -31.20 ns), hold -30.0 ps; func fast setup +90.7 ps, hold -41.3 ps; shift slow setup -24.6 ps; shift fast setup +569.2 ps; across the tiles' edges -239.8 ps setup at func slow (a broadcast net of 132 fF with 1.31 ns of slew at u_tile_0's ls_wdata pin, which the tile's Liberty view cannot show at the top) and -13.1 ps hold at func fast. r8: func slow setup -312.8 ps | r9: 25e318f `make flat-timing` (runs/top_route.rst section 18); r8: a9b785c (section 17) | open |
-| Static IR drop | 1% tile, 2% top, 3% total | tile 0.323% at 28.7 mW; top r9 (no short): 4.64% on VDD and 4.57% on VSS at 305.5 mW, at the supply pins of u_tile_1 and u_tile_7, as on r8; r5: 3.50% and 2.12% at the lane buffers | 1adced4 and this build, tile `signoff run`; r9 whole `signoff run` (runs/top_route.rst section 18), r5 (section 12) | tile met; top open |
-| DRC and LVS | clean | tile: drc and lvs pass; top r9 (25e318f, one router violation against the keep-out's obstruction): lvs finds no short, drc fails 2 of 5 items (M6.W.2 1,025 and V7.M7.EN.1 209 markers on 308 of 1,536 windows), both on the supply grid's stacked vias from M5 to M8, which pdn.tcl now builds with six rows of cuts (the grid alone then passes both rules, `make top-pdn-drc`; not yet in a routed top); top r8 (route bounded, 1,008 violations): drc 9 of 12 items fail, lvs 100 shorts | 1adced4, tile `signoff run`; r9 and r8 whole `signoff run` (runs/top_route.rst sections 17, 18) | tile met; top open |
-| Port registers near the mean clock arrival (sign-off) | within 5% of the period (0.056 ns) | r9: 0.088 ns at SS (37 of 2,161 port registers over), 0.077 at TT, 0.068 at FF; r8: 0.091 ns at SS (674 over) | r9 (runs/top_route.rst section 18), r8 (section 15) | open |
-| Spine cross-sections | below 70% of tracks | r9 route: 64.3% beside the keep-out, every cross-section below 70%; r8: 65.4%; r2: 72.5% north of the south band | r9, 25e318f `make bus-plan` (runs/top_route.rst section 18); r8 (section 15); bd641a8, run r2 (doc/bus_plan.rst) | met on r9 |
+| Top setup and hold, every mode and corner (sign-off) | no negative slack | r10 (two router violations on the keep-out's edge): setup -0.0901 ns at SS (583 endpoints, -15.52 ns), shift setup met; hold -0.0428 ns at SS, -0.0176 at TT, -0.0314 at FF; output hold -0.0094 ns at FF (54 of 484 outputs). r9: setup -0.2032 ns, shift -0.0246, hold -0.0408 at FF. r11 (flow's extraction only): -0.0745 ns | r10: fcdfe53, whole `signoff run` (runs/top_route.rst section 19); r9: 25e318f (section 18) | open |
+| Flat timing across both levels | closes in every mode | r10, sign-off parasitics: func slow setup -90.1 ps (TNS -15.95 ns), hold -42.8 ps; func fast setup +157.0 ps, hold -31.4 ps; shift slow +295.3 ps; shift fast +709.7 ps; across the tiles' edges +18.4 ps setup and +22.8 ps hold at func slow, -3.1 ps hold at func fast. r9: -239.8 ps across a tile edge (a 132 fF broadcast net with 1.31 ns of slew) | r10: fcdfe53 `make flat-timing` (runs/top_route.rst section 19); r9: 25e318f (section 18) | open |
+| Static IR drop | 1% tile, 2% top, 3% total | tile 0.323% at 28.7 mW; top r10: 1.65% on VDD and 1.19% on VSS at 306 mW (ir check passes its items); both levels 1.97%. r9: 4.64% and 4.57% at two tiles' supply pins | 1adced4 and this build, tile `signoff run`; r10 whole `signoff run` and `make check-targets-top` (runs/top_route.rst section 19) | met on r10 |
+| DRC and LVS | clean | tile: drc and lvs pass; top r10: lvs 7 of 7, drc passes every rule item on the 312 of 1,560 windows that the deck drew (sign-off samples windows; --seed draws others), two router violations remain against the keep-out's obstruction, which is not a layout shape. r9: M6.W.2 and V7.M7.EN.1 on the supply grid's stacks | 1adced4, tile `signoff run`; r10 whole `signoff run` (runs/top_route.rst section 19) | tile met; top drc and lvs pass on r10, routing open |
+| Port registers near the mean clock arrival (sign-off) | within 5% of the period (0.0556 ns) | r10: 0.078 ns at SS (229 of 2,161 port registers over), 0.066 at TT, 0.076 at FF; r9: 0.088 ns at SS (37 over) | r10 (runs/top_route.rst section 19), r9 (section 18) | open |
+| Spine cross-sections | below 70% of tracks | r10 route: 66.0% beside the keep-out, every cross-section below 70%; r9: 64.3%; r2: 72.5% north of the south band | fcdfe53, run r10, `make bus-plan` (runs/top_route.rst section 19); r9 (section 18); bd641a8, run r2 (doc/bus_plan.rst) | met on r10 |
 
 ## Tools
 
