@@ -68,7 +68,8 @@ register and the DMA read buffer, with capture clocks that the route left up to 
 inputs; port skew 0.078 ns; slew on 209 pins (worst at two constant AXI outputs); and two router violations on the
 keep-out's south edge, which lies off the routing grid. Flat timing now meets across every tile edge at the slow corner
 (+18.4 ps; r9: -239.8 ps). Run r11 repeats r10 from its clock tree with a 60 ps setup margin at the global route, and
-its final database reads -0.0745 ns with the flow's extraction (r10: -0.0959). runs/tcm_top_r10_route.png and
+its final database reads -0.0745 ns at SS in sign-off's timing lane (475 endpoints; r10: -0.0901, 583), hold -0.0358 ns;
+its margin is in groute.tcl since 21a2fe1. runs/tcm_top_r10_route.png and
 runs/tcm_top_r10_zoom.png are r10's pictures.
 
 The ECO stages of 9a42a09 (`make top-eco top-eco-route`, run r4e, section 10) left timing worse than the route they
@@ -108,7 +109,7 @@ sign-off: -203.2 ps at SS into the lane buffers' write ports) changed the top's 
 | Channels between tiles | at most 12 um | 10.80 um widest | 21bca5a, run s2w, `make check-targets-top` | met |
 | Scan shift through every chain | every chain | tile: 4 of 4 chains; top on r10's final netlists (tiles as their final netlist): 40 of 40 chains and all 45,252 scan flip-flops on a chain (r9: 44,940; the 312 more are the lane write register) | 3e639e8 (tile); fcdfe53, run r10, `make check-scan-top` (runs/top_route.rst section 19) | met on r10's final netlists |
 | Four-state control outputs after reset | none unknown | tile 4 of 4; top 15 of 15 | 3e639e8 (tile); e2d80b2 and 52539d4 (top), `make check-xprop-*` | met |
-| Top setup and hold, every mode and corner (sign-off) | no negative slack | r10 (two router violations on the keep-out's edge): setup -0.0901 ns at SS (583 endpoints, -15.52 ns), shift setup met; hold -0.0428 ns at SS, -0.0176 at TT, -0.0314 at FF; output hold -0.0094 ns at FF (54 of 484 outputs). r9: setup -0.2032 ns, shift -0.0246, hold -0.0408 at FF. r11 (flow's extraction only): -0.0745 ns | r10: fcdfe53, whole `signoff run` (runs/top_route.rst section 19); r9: 25e318f (section 18) | open |
+| Top setup and hold, every mode and corner (sign-off) | no negative slack | r10 (two router violations on the keep-out's edge): setup -0.0901 ns at SS (583 endpoints, -15.52 ns), shift setup met; hold -0.0428 ns at SS, -0.0176 at TT, -0.0314 at FF; output hold -0.0094 ns at FF (54 of 484 outputs). r9: setup -0.2032 ns, shift -0.0246, hold -0.0408 at FF. r11 (sign-off's timing lane, no whole run): setup -0.0745 ns at SS (475 endpoints), hold -0.0358 / -0.0122 / -0.0306 ns | r10: fcdfe53, whole `signoff run` (runs/top_route.rst section 19); r9: 25e318f (section 18) | open |
 | Flat timing across both levels | closes in every mode | r10, sign-off parasitics: func slow setup -90.1 ps (TNS -15.95 ns), hold -42.8 ps; func fast setup +157.0 ps, hold -31.4 ps; shift slow +295.3 ps; shift fast +709.7 ps; across the tiles' edges +18.4 ps setup and +22.8 ps hold at func slow, -3.1 ps hold at func fast. r9: -239.8 ps across a tile edge (a 132 fF broadcast net with 1.31 ns of slew) | r10: fcdfe53 `make flat-timing` (runs/top_route.rst section 19); r9: 25e318f (section 18) | open |
 | Static IR drop | 1% tile, 2% top, 3% total | tile 0.323% at 28.7 mW; top r10: 1.65% on VDD and 1.19% on VSS at 306 mW (ir check passes its items); both levels 1.97%. r9: 4.64% and 4.57% at two tiles' supply pins | 1adced4 and this build, tile `signoff run`; r10 whole `signoff run` and `make check-targets-top` (runs/top_route.rst section 19) | met on r10 |
 | DRC and LVS | clean | tile: drc and lvs pass; top r10: lvs 7 of 7, drc passes every rule item on the 312 of 1,560 windows that the deck drew (sign-off samples windows; --seed draws others), two router violations remain against the keep-out's obstruction, which is not a layout shape. r9: M6.W.2 and V7.M7.EN.1 on the supply grid's stacks | 1adced4, tile `signoff run`; r10 whole `signoff run` (runs/top_route.rst section 19) | tile met; top drc and lvs pass on r10, routing open |
@@ -133,6 +134,7 @@ Icarus Verilog, KLayout, Python 3 and, for `make model` only, rumur (Debian pack
 | `make signoff-lanes` | the top's checks as parallel `signoff run --only` lanes, each in a folder of its own (scripts/signoff_lanes.sh); a lane with a failed or open check counts as failed, and only a whole run gives the verdict |
 | `make bus-plan` | spine cross-sections from the top's global route |
 | `make top-pdn-drc` | sign-off's drc check on the top's power grid stage alone, streamed as the final stage is, in a checkout of its own (its gds/cells item fails by construction) |
+| `make top-ir-probe` | the static drop of the top's power grid stage with only the tiles and lane buffers drawing (scripts/ir_probe.tcl), to compare grids before a whole build; sign-off's ir check judges the final database |
 | `make tile-budgets` | the tile's port budgets at every position in the top (doc/tile_budgets.rst) |
 | `make tile-cts tile-route tile-final tile-views` | the tile's later stages and its views for the top |
 | `make check-targets-tile`, `make check-targets-top` | the project's own target checks |
