@@ -42,8 +42,8 @@ global_route \
 # worst path unchanged at -160 ps. Both repairs are bounded, and the last
 # misses are left to an ECO on the routed database.
 #
-# The detailed route and its extraction then cost the worst paths some
-# 60 to 90 ps: run r10 read -27.5 ps (TNS -0.92 ns) here and -95.9 ps (TNS
+# The detailed route and its extraction then cost the worst paths about
+# 70 ps: run r10 read -27.5 ps (TNS -0.92 ns) here and -95.9 ps (TNS
 # -17.4 ns) on its final database with the flow's extraction, on the lane
 # write registers, the DMA read buffer and the AXI slave's input paths
 # (runs/top_route.rst section 19). The repair therefore works to a margin
