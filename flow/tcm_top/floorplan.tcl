@@ -177,6 +177,16 @@ foreach inst $tiles {
 set keepout_size 30.0
 set keepout_x    [expr {($spine_x0 + $spine_x1) / 2 - $keepout_size / 2}]
 set keepout_y    [expr {$die_height / 3 - $keepout_size / 2}]
+# The south edge is moved up to the next y that is 0.117 um above a row
+# boundary (under 0.27 um). At 0.030 um above one, as in runs r9 to r11, an
+# M2 track lies 0.030 um below the edge: a via on it ends its M3 0.016 um
+# from the obstruction, and the router left one or two M3 spacing
+# violations there in each of those runs (runs/top_route.rst section 19).
+# At 0.117 the nearest M2 track below that does not touch the obstruction
+# is 0.036 um away, and the nearest M4 track 0.057 um; the north edge,
+# 30 um up, then has 0.042 um to its nearest free M2 track and 0.039 um to
+# its nearest free M4 track.
+set keepout_y    [expr {$keepout_y + fmod(0.117 - fmod($keepout_y, $row_height) + $row_height, $row_height)}]
 set keepout      [lmap value [list $keepout_x $keepout_y [expr {$keepout_x + $keepout_size}] \
                                    [expr {$keepout_y + $keepout_size}]] {ord::microns_to_dbu $value}]
 

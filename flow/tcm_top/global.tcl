@@ -18,6 +18,7 @@ repair_tie_fanout [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_R/H] 0]
 buffer_ports -inputs
 source $::env(TOP_FLOW)/port_buffers.tcl
 buffer_logic_outputs [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+place_constant_outputs
 
 # The timing-driven placer's rebuffering stops on the scan enable net, whose
 # port buffer drives every scan flop (RSZ-2008, wire step options empty).

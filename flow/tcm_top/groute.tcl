@@ -48,8 +48,14 @@ global_route \
 # write registers, the DMA read buffer and the AXI slave's input paths
 # (runs/top_route.rst section 19). The repair therefore works to a margin
 # of 60 ps.
+#
+# Slew and capacitance are repaired to margins of 20% and 10%: after r10's
+# route, sign-off read up to 380 ps of slew at SS on logic pins against the
+# limit of 320 ps (19% over) that this repair had met on the global route's
+# estimate, and one gate 1% over its capacitance limit (runs/top_route.rst
+# section 19).
 estimate_parasitics -global_routing
-repair_design_lifted
+repair_design_lifted -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 60 -repair_tns 10 -max_iterations 200 -verbose
 
 # As after the tree, hold keeps 10 ps for flat timing, and the kit's delay
@@ -74,7 +80,7 @@ global_route -end_incremental -congestion_report_file $build/reports/6_congestio
 # electrical repair runs once more on the new routes, and its own cells are
 # legalized and routed in the same way.
 estimate_parasitics -global_routing
-repair_design_lifted
+repair_design_lifted -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $build/reports/6_congestion_repair2.rpt

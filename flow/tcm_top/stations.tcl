@@ -513,7 +513,20 @@ proc fence_bands {block rows_y0 rows_y1} {
     }
     set tag [expr {[dict exists $label [$inst getId]] ? [dict get $label [$inst getId]] : "south"}]
     if {![dict exists $label [$inst getId]]} {
-      incr unlabelled
+      # The cells of a constant output stand at its pin (port_buffers.tcl)
+      # and take the band that holds them.
+      if {[info exists ::port_constant_cells] && [$inst getName] in $::port_constant_cells} {
+        lassign [$inst getLocation] x y
+        foreach band [dict keys $boxes] {
+          lassign [dict get $boxes $band] x0 y0 x1 y1
+          if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            set tag $band
+            break
+          }
+        }
+      } else {
+        incr unlabelled
+      }
     }
     if {$tag eq "lowspine"} {
       set tag landing
