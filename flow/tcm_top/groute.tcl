@@ -84,6 +84,21 @@ repair_design_lifted -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $build/reports/6_congestion_repair2.rpt
+estimate_parasitics -global_routing
+
+# Those routes can send a net of the repairs round the busiest part of the
+# spine. In run r12 the net from wire17721 to wire6719 (scan_head[22] to
+# u_tile_5's scan_in[2]) ran beside the keep-out with 55 fF for 113 um between
+# its pins, 663 ps of slew and 221 ps of wire delay, and this stage ended at
+# -260.6 ps where the setup repair had left -21.8 ps (runs/top_route.rst
+# section 20). Slew and setup are repaired once more on the routes as they
+# now stand, setup without a margin, and the new cells are legalized and
+# routed in the same way.
+repair_design_lifted -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 100 -verbose
+global_route -start_incremental
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -congestion_report_file $build/reports/6_congestion_repair3.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 
