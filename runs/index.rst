@@ -71,4 +71,23 @@ top r9                 25e318f   global route, repair   -0.164    -7.26     -0.0
 top r9 detailed route  25e318f   detailed, 16 iter.     n/r       n/r       n/r       0         1      95149 (65%)      top_route.rst
 top r9 final           25e318f   final, extracted       -0.203    -15.63    -0.041    0         1      n/r              top_route.rst
 top r9 whole sign-off  25e318f   signoff run, recorded  -0.203    -19.11    -0.041    0         1      n/r              top_route.rst
+top r10 placement      182bad3   placed                 +0.002    0.0       -0.026    n/r       n/r    94537 (65%)      top_route.rst
+top r10 cts            182bad3   clock tree             -0.008    -0.026    -0.098    n/r       n/r    n/r              top_route.rst
+top r10                182bad3   global route, repair   -0.028    -0.922    -0.039    0         n/r    n/r              top_route.rst
+top r10 route          182bad3   detailed, 16 iter.     n/r       n/r       n/r       0         2      95693 (65%)      top_route.rst
+top r10 final          182bad3   final, extracted       -0.096    -17.37    -0.043    0         2      n/r              top_route.rst
+top r10 whole run      fcdfe53   signoff run, recorded  -0.090    -15.52    -0.031    0         2      n/r              top_route.rst
+top r11                21a2fe1   global route, repair   -0.011    -0.226    -0.052    0         n/r    n/r              top_route.rst
+top r11 final          21a2fe1   final, extracted       -0.075    -12.85    -0.036    0         2      95697 (65%)      top_route.rst
+top r11 sign-off       21a2fe1   signoff --only timing  -0.0745   -11.49    -0.031    0         2      n/r              top_route.rst
+top r12 placement      395e030   placed                 +0.005    0.0       -0.026    n/r       n/r    94536 (65%)      top_route.rst
+top r12 cts            395e030   clock tree             -0.016    -0.055    -0.092    n/r       n/r    n/r              top_route.rst
+top r12                395e030   global route, repair   -0.261    -1.318    -0.041    0         n/r    n/r              top_route.rst
+top r12 route          395e030   detailed, 15 iter.     n/r       n/r       n/r       0         0      95778 (65%)      top_route.rst
+top r12 final          395e030   final, extracted       -0.233    -21.66    -0.049    0         0      n/r              top_route.rst
+top r12 make signoff   395e030   clean build, sign-off  -0.233    -20.78    -0.055    0         0      n/r              top_route.rst
+top r13                9b5ed97   global route, repair   -0.008    -0.014    -0.041    0         n/r    n/r              top_route.rst
+top r13 route          9b5ed97   detailed, 22 iter.     n/r       n/r       n/r       0         0      95796 (65%)      top_route.rst
+top r13 final          9b5ed97   final, extracted       -0.124    -7.832    -0.064    0         0      n/r              top_route.rst
+top r13 sign-off       9b5ed97   signoff --only timing  -0.124    -7.563    -0.069    0         0      n/r              top_route.rst
 =====================  ========  =====================  ========  ========  ========  ========  =====  ===============  ======================

@@ -72,6 +72,19 @@ its final database reads -0.0745 ns at SS in sign-off's timing lane (475 endpoin
 its margin is in groute.tcl since 21a2fe1. runs/tcm_top_r10_route.png and
 runs/tcm_top_r10_zoom.png are r10's pictures.
 
+Run r12 (runs/top_route.rst section 20) is `make signoff` from a clean checkout of 395e030 with an empty build folder:
+both levels to GDS, `signoff run` on each and the project's own scripts, in 12,912 s, 9 steps passed and 3 failed.
+The tile ends in SIGNOFF PASS. The top routes with no router violation, since the keep-out's south edge now clears
+the M2 and M4 via landings; drc (3 of 3), lvs (7 of 7), ir (1.65%), scan (41 of 41) and bus-plan pass, and the
+constant AXI outputs no longer miss on slew. The top's sign-off ends in SIGNOFF FAIL with 25 checks passed: routing
+fails only on its pending row, which covered a miss that is gone and is now removed, and record on the setup figure.
+One repair's net beside the keep-out carries 2.5 times its length's capacitance and sets setup at -0.233 ns at SS
+(scan_head[22] into u_tile_5's scan_in[2], 591 endpoints); hold is -0.055 ns at FF on the AXI inputs, slew over the
+limit on 93 pins (r10: 209) and port skew 0.067 ns. Run r13 (9b5ed97) repairs slew and setup once more after the
+global route stage's last incremental route, from r12's clock tree. Sign-off's timing lane on it reads setup
+-0.124 ns at SS (419 endpoints, -7.56 ns; r12: -20.78 ns) and slew on 56 pins, with hold at FF worse, -0.069 ns. r13
+has no whole run. runs/tcm_top_r12_route.png is r12's routed die.
+
 The ECO stages of 9a42a09 (`make top-eco top-eco-route`, run r4e, section 10) left timing worse than the route they
 started from, so `make top-final` takes the plain route, and `TOP_ECO=1` the ECO's. Every open item of the top
 stands in signoff/pending with its figure and cause.
@@ -100,21 +113,21 @@ sign-off: -203.2 ps at SS into the lane buffers' write ports) changed the top's 
 | Reference model rate, depth 16 / 32 / 48 | at least 0.6 | 0.958 / 0.958 / 0.958 (latency 14) | b4c92c0, `python3 model/tcm_ref.py rates` | met in the model |
 | Protocol models | no error | no error found | 3a1a738, `make model` | met |
 | Tile cells (estimate about 20,000) | `GATHER_QUEUE_DEPTH` 16 to 48 | 10,791 / 13,093 / 15,626 synthesized at 16 / 32 / 48 | runs/tile_place_depth32.rst, runs/signoff.csv | below the estimate at every depth; 48 chosen |
-| Top cells (estimate about 16,000; plan 24,000) | | 47,939 synthesized (with the lane write register; b55aa15: 47,387, 12,417 flip-flops); 70,076 on r10's final database | b4c92c0, run r10 (`make top-synth`, `make check-targets-top`) | over the estimate; the landing FIFOs, read buffer and stations hold most of it |
+| Top cells (estimate about 16,000; plan 24,000) | | 47,939 synthesized (with the lane write register; b55aa15: 47,387, 12,417 flip-flops); 70,829 on r12's final database (r10: 70,076) | b4c92c0, run r10 (`make top-synth`); 395e030, run r12 (`make check-targets-top`) | over the estimate; the landing FIFOs, read buffer and stations hold most of it |
 | Tile placed setup WNS, slow corner | at least -0.055 ns at placement | +0.022 ns | runs/tile_route.rst, run p11 | met |
 | Tile signed-off setup and hold, every mode and corner | no negative slack | setup +0.132 ns, hold +0.004 ns | 1adced4, tile `signoff run` | met |
-| Top placed setup WNS, slow corner | at least -0.055 ns at placement | +0.0024 ns (TNS 0) | 182bad3, run r10 (runs/top_route.rst section 19); r9: +0.001 ns | met |
+| Top placed setup WNS, slow corner | at least -0.055 ns at placement | +0.005 ns (TNS 0) | 395e030, run r12, `make signoff` from a clean checkout (runs/top_route.rst section 20); r10: +0.0024 ns | met |
 | Tile utilization | 54% | 54.0% at floorplan, 54.57% placed | 7bd2ae2 `make check-targets-tile`; run p11 | met |
-| SLVT share | at most 32% per level | tile 6.0%; top 9.2% on r10's final database | 7bd2ae2 (tile); fcdfe53, run r10, `make check-targets-top` (top) | met |
+| SLVT share | at most 32% per level | tile 5.3%; top 9.6% on r12's final database | 395e030, run r12, `make signoff` (`check-targets-tile`, `check-targets-top`) | met |
 | Channels between tiles | at most 12 um | 10.80 um widest | 21bca5a, run s2w, `make check-targets-top` | met |
-| Scan shift through every chain | every chain | tile: 4 of 4 chains; top on r10's final netlists (tiles as their final netlist): 40 of 40 chains and all 45,252 scan flip-flops on a chain (r9: 44,940; the 312 more are the lane write register) | 3e639e8 (tile); fcdfe53, run r10, `make check-scan-top` (runs/top_route.rst section 19) | met on r10's final netlists |
+| Scan shift through every chain | every chain | tile: 5 of 5 items; top on r12's final netlists (tiles as their final netlist): 41 of 41 items; r10: 40 of 40 chains and all 45,252 scan flip-flops on a chain | 395e030, run r12, `make signoff` (`check-scan-tile`, `check-scan-top`); fcdfe53, run r10 (runs/top_route.rst section 19) | met on r12's final netlists |
 | Four-state control outputs after reset | none unknown | tile 4 of 4; top 15 of 15 | 3e639e8 (tile); e2d80b2 and 52539d4 (top), `make check-xprop-*` | met |
-| Top setup and hold, every mode and corner (sign-off) | no negative slack | r10 (two router violations on the keep-out's edge): setup -0.0901 ns at SS (583 endpoints, -15.52 ns), shift setup met; hold -0.0428 ns at SS, -0.0176 at TT, -0.0314 at FF; output hold -0.0094 ns at FF (54 of 484 outputs). r9: setup -0.2032 ns, shift -0.0246, hold -0.0408 at FF. r11 (sign-off's timing lane, no whole run): setup -0.0745 ns at SS (475 endpoints), hold -0.0358 / -0.0122 / -0.0306 ns | r10: fcdfe53, whole `signoff run` (runs/top_route.rst section 19); r9: 25e318f (section 18) | open |
-| Flat timing across both levels | closes in every mode | r10, sign-off parasitics: func slow setup -90.1 ps (TNS -15.95 ns), hold -42.8 ps; func fast setup +157.0 ps, hold -31.4 ps; shift slow +295.3 ps; shift fast +709.7 ps; across the tiles' edges +18.4 ps setup and +22.8 ps hold at func slow, -3.1 ps hold at func fast. r9: -239.8 ps across a tile edge (a 132 fF broadcast net with 1.31 ns of slew) | r10: fcdfe53 `make flat-timing` (runs/top_route.rst section 19); r9: 25e318f (section 18) | open |
-| Static IR drop | 1% tile, 2% top, 3% total | tile 0.323% at 28.7 mW; top r10: 1.65% on VDD and 1.19% on VSS at 306 mW (ir check passes its items); both levels 1.97%. r9: 4.64% and 4.57% at two tiles' supply pins | 1adced4 and this build, tile `signoff run`; r10 whole `signoff run` and `make check-targets-top` (runs/top_route.rst section 19) | met on r10 |
-| DRC and LVS | clean | tile: drc and lvs pass; top r10: lvs 7 of 7, drc passes every rule item on the 312 of 1,560 windows that the deck drew (sign-off samples windows; --seed draws others), two router violations remain against the keep-out's obstruction, which is not a layout shape. r9: M6.W.2 and V7.M7.EN.1 on the supply grid's stacks | 1adced4, tile `signoff run`; r10 whole `signoff run` (runs/top_route.rst section 19) | tile met; top drc and lvs pass on r10, routing open |
-| Port registers near the mean clock arrival (sign-off) | within 5% of the period (0.0556 ns) | r10: 0.078 ns at SS (229 of 2,161 port registers over), 0.066 at TT, 0.076 at FF; r9: 0.088 ns at SS (37 over) | r10 (runs/top_route.rst section 19), r9 (section 18) | open |
-| Spine cross-sections | below 70% of tracks | r10 route: 66.0% beside the keep-out, every cross-section below 70%; r9: 64.3%; r2: 72.5% north of the south band | fcdfe53, run r10, `make bus-plan` (runs/top_route.rst section 19); r9 (section 18); bd641a8, run r2 (doc/bus_plan.rst) | met on r10 |
+| Top setup and hold, every mode and corner (sign-off) | no negative slack | r12 (`make signoff`, clean checkout): setup -0.2332 ns at SS (591 endpoints, -20.78 ns), on one net beside the keep-out into u_tile_5's scan_in[2]; shift setup met; hold -0.0398 ns at SS, -0.0520 at TT, -0.0551 at FF (AXI inputs). r13 (sign-off's timing lane, no whole run): setup -0.1238 ns at SS (419 endpoints, -7.56 ns), hold -0.0546 / -0.0676 / -0.0693 ns. r10 (whole run): setup -0.0901 ns, hold -0.0314 ns at FF; r11 (timing lane): setup -0.0745 ns | r12: 395e030 (runs/top_route.rst section 20); r13: 9b5ed97 (section 20); r10: fcdfe53 (section 19) | open |
+| Flat timing across both levels | closes in every mode | r12, sign-off parasitics: func slow setup -245.5 ps (TNS -21.42 ns), hold -30.8 ps; func fast setup +185.5 ps, hold -52.2 ps; shift slow +316.4 ps; shift fast +734.0 ps; across the tiles' edges -245.5 ps setup at func slow (the scan_in net above) and +2.8 ps hold at func fast. r10: func slow -90.1 ps, +18.4 ps across the tiles' edges | r12: 395e030 `make signoff` (runs/top_route.rst section 20); r10: fcdfe53 `make flat-timing` (section 19) | open |
+| Static IR drop | 1% tile, 2% top, 3% total | tile 0.32%; top r12: 1.65% (ir check passes its items); both levels 1.97%. r10: 1.65% on VDD and 1.19% on VSS at 306 mW; r9: 4.64% | 395e030, run r12, `make signoff` (tile and top `signoff run`, `check-targets-*`); r10 (runs/top_route.rst section 19) | met on r12 |
+| DRC and LVS | clean | tile: drc and lvs pass; top r12: drc 3 of 3 items on the 312 of 1,560 windows that the deck drew (sign-off samples windows; --seed draws others), lvs 7 of 7, and the detailed route ends with no violation; the routing check fails only on its removed pending row. r10: two router violations on the keep-out's south edge | 395e030, run r12, `make signoff` (runs/top_route.rst section 20); r10 (section 19) | met on r12 |
+| Port registers near the mean clock arrival (sign-off) | within 5% of the period (0.0556 ns) | r12: 0.067 ns at SS (296 of 2,161 port registers over), 0.063 at TT, 0.062 at FF; r13: 0.067 / 0.064 / 0.063 ns; r10: 0.078 ns at SS | r12 and r13 (runs/top_route.rst section 20), r10 (section 19) | open |
+| Spine cross-sections | below 70% of tracks | r12 route: every cross-section below 70% of its free tracks; r10: 66.0% beside the keep-out; r2: 72.5% north of the south band | 395e030, run r12, `make signoff` (`bus-plan`); fcdfe53, run r10 (runs/top_route.rst section 19); bd641a8, run r2 (doc/bus_plan.rst) | met on r12 |
 
 ## Tools
 
