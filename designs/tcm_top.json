@@ -4,6 +4,7 @@
     "rtl/tcm_pkg.sv",
     "rtl/tcm_clock_gate.sv",
     "rtl/tcm_sync.sv",
+    "rtl/tcm_sync_clear.sv",
     "rtl/tcm_reset_sync.sv",
     "rtl/tcm_station.sv",
     "rtl/tcm_request_fifo.sv",

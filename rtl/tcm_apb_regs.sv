@@ -37,10 +37,11 @@ module tcm_apb_regs (
   logic         access_error;
   logic         core_access;
   logic         start;
-  logic         core_up;
+  logic         core_live;
   logic         ack_seen;
   logic         request;
   logic         done;
+  logic         read_valid;
   logic [31:0]  read_data;
   logic [35:0]  staging_hash;
   logic [11:0]  staging_weights;
@@ -95,25 +96,37 @@ module tcm_apb_regs (
   // ==========================================================================
   // Handshake, APB side
   // ==========================================================================
-  tcm_sync u_ack_sync (
-    .clk   (apb_pclk),
-    .rst_n (apb_rst_n),
-    .d     (ack),
-    .q     (ack_seen)
+  // core_live is the APB side's view of the core reset: low as soon as the
+  // core reset asserts and released two apb_pclk edges after the core domain
+  // has left reset. It always passes its synchronizer, since the core reset
+  // is asynchronous to apb_pclk in test mode too. It clears the request,
+  // the acknowledge's synchronizer and done at once, so that an access met
+  // by a core reset does not complete until the core domain has served it
+  // again after the reset, and an acknowledge from before the reset is
+  // never used.
+  tcm_reset_sync u_core_live_sync (
+    .clk       (apb_pclk),
+    .rst_n_in  (rst_n),
+    .test_mode (1'b0),
+    .rst_n_out (core_live)
   );
 
-  tcm_sync u_core_up_sync (
-    .clk   (apb_pclk),
-    .rst_n (apb_rst_n),
-    .d     (rst_n),
-    .q     (core_up)
+  tcm_sync_clear u_ack_sync (
+    .clk     (apb_pclk),
+    .clear_n (core_live),
+    .rst_n   (apb_rst_n),
+    .d       (ack),
+    .q       (ack_seen)
   );
 
   // a new request needs both sides idle and the core out of reset
-  assign start = core_access & ~done & ~request & ~ack_seen & core_up;
+  assign start = core_access & ~done & ~request & ~ack_seen & core_live;
 
-  always_ff @(posedge apb_pclk) begin
-    if (!apb_rst_n) begin
+  always_ff @(posedge apb_pclk or negedge core_live) begin
+    if (!core_live) begin
+      request <= 1'b0;
+      done    <= 1'b0;
+    end else if (!apb_rst_n) begin
       request <= 1'b0;
       done    <= 1'b0;
     end else begin
@@ -128,6 +141,7 @@ module tcm_apb_regs (
 
   // The transfer word has no reset. A commit that the core has already seen
   // is then applied whole even if an APB reset clears the request meanwhile.
+  // An access that a core reset met is started again with the same word.
   always_ff @(posedge apb_pclk) begin
     if (start) begin
       transfer_commit <= apb_pwrite;
@@ -140,16 +154,30 @@ module tcm_apb_regs (
     end
   end
 
+  // ack_seen rises only from an acknowledge given after the last core
+  // reset, and core_read_data stays as captured until request falls, which
+  // is at this same edge.
   always_ff @(posedge apb_pclk) begin
     if (request && ack_seen) begin
       read_data <= core_read_data;
     end
   end
 
+  // read_valid gates the read word like done, without the clear, so that
+  // a core reset at the edge where the master samples apb_pready never
+  // changes apb_prdata.
+  always_ff @(posedge apb_pclk) begin
+    if (!apb_rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= request & ack_seen;
+    end
+  end
+
   // APB response
   assign apb_pready  = apb_rst_n & (staging_write | access_error | done);
   assign apb_pslverr = access_error;
-  assign apb_prdata  = read_data & {32{done}};
+  assign apb_prdata  = read_data & {32{read_valid}};
 
   // ==========================================================================
   // Handshake, core side

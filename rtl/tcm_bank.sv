@@ -8,6 +8,7 @@ module tcm_bank
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        send_rst_n,
   input  logic        scan_enable,
   input  logic [11:0] weights,
 
@@ -247,6 +248,7 @@ module tcm_bank
   ) u_return_buffer (
     .clk           (clk),
     .rst_n         (rst_n),
+    .send_rst_n    (send_rst_n),
     .scan_enable   (scan_enable),
     .grant_one     (grant_one),
     .grant_two     (grant_two),
@@ -263,9 +265,9 @@ module tcm_bank
     .ret_data      (ret_data)
   );
 
-  // queue credits
+  // queue credits, reset from send_rst_n like the return channel's valid
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!send_rst_n) begin
       gather_credit <= 1'b0;
       ls_credit     <= 1'b0;
       dma_credit    <= 1'b0;

@@ -7,6 +7,7 @@ module tcm_return_buffer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        send_rst_n,
   input  logic        scan_enable,
   input  logic        grant_one,
   input  logic        grant_two,
@@ -138,9 +139,10 @@ module tcm_return_buffer #(
   assign head_beat = entry[head];
   assign out_beat  = not_empty ? head_beat : beat_first;
 
-  // channel register
+  // channel register, reset one cycle before the rest of the tile and
+  // released with it (tcm_tile, send_reset_n)
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!send_rst_n) begin
       ret_valid <= 1'b0;
     end else begin
       ret_valid <= send;

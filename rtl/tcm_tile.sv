@@ -59,6 +59,15 @@ module tcm_tile #(
     reset_n <= rst_n;
   end
 
+  // The registers that drive valid and credit bits towards the top are
+  // cleared from the reset input itself, one cycle before the rest of the
+  // tile, and leave reset with it. The top's registers take the core reset
+  // one cycle before this input falls, and it is held for two cycles of clk
+  // at least, so a beat or credit sent before the clear reaches the top
+  // while the top is in reset, in both test_mode values.
+  logic send_reset_n;
+  assign send_reset_n = rst_n & reset_n;
+
   logic [3:0]   gq_valid_q;
   logic [4:0]   gq_slot_q;
   logic [35:0]  gq_row_q;
@@ -132,6 +141,7 @@ module tcm_tile #(
     ) u_bank (
       .clk           (clk),
       .rst_n         (reset_n),
+      .send_rst_n    (send_reset_n),
       .scan_enable   (scan_enable),
       .weights       (cfg_weights_q),
       .gather_valid  (gq_valid_q[2*j +: 2]),

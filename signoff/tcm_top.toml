@@ -82,16 +82,13 @@ reason = "a lane reads sample (base + index) mod 16384, so the top two bits of e
 # (doc/interface.rst section 4.3): the APB side holds the transfer word and raises
 # request; the core side sees it through a two-stage synchronizer, loads or
 # reads on capture and raises ack, which the APB side sees through its own.
+# The APB side's view of the core reset (u_core_live_sync) clears request,
+# done and the acknowledge's synchronizer at once.
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_apb_regs.request", "u_apb_regs.ack"]
-reason = "handshake request into clk and acknowledge into apb_pclk, each through a two-stage tcm_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_core_reset_sync.stage[1]"]
-to     = ["u_apb_regs.u_core_up_sync.first"]
-reason = "the APB side sees the core out of reset through tcm_sync u_core_up_sync"
+scheme   = "synchroniser"
+from     = ["u_apb_regs.request", "u_apb_regs.ack"]
+gated_by = ["u_apb_regs.u_core_live_sync.stage[1]"]
+reason   = "handshake request into clk through a two-stage tcm_sync, and acknowledge into apb_pclk through a two-stage tcm_sync_clear, which the APB side's view of the core reset clears"
 
 [[crossing]]
 scheme = "qualified"
@@ -102,7 +99,7 @@ reason = "the transfer word is loaded with the request and held until the acknow
 scheme = "qualified"
 from   = ["u_apb_regs.core_read_data"]
 to     = ["u_apb_regs.read_data"]
-reason = "read data is held from capture until the handshake ends; the APB side loads it when the synchronized acknowledge is seen"
+reason = "the core loads read data on capture and holds it until request falls; the APB side loads it when the synchronized acknowledge is seen, which a core reset clears, so only from a capture for the current request after the last core reset, at the edge where request falls"
 
 # Both resets assert asynchronously and release through their own
 # synchronizers. In test mode the synchronizers are bypassed, which only the
@@ -113,6 +110,13 @@ from   = ["rst_n"]
 to     = ["u_core_reset_sync.stage", "u_north_reset_sync.stage"]
 modes  = ["func"]
 reason = "core reset into its two synchronizers, the core one and the AXI slave's own in the north band"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.stage[1]"]
+to     = ["u_apb_regs.u_core_live_sync.stage"]
+modes  = ["func"]
+reason = "the synchronized core reset into the APB side's view of it, a two-stage tcm_reset_sync clocked by apb_pclk"
 
 [[crossing]]
 scheme = "reset"

@@ -18,6 +18,7 @@ export VERILOG_FILES = $(addprefix $(TOP_ROOT)/rtl/, \
                          tcm_pkg.sv \
                          tcm_clock_gate.sv \
                          tcm_sync.sv \
+                         tcm_sync_clear.sv \
                          tcm_reset_sync.sv \
                          tcm_station.sv \
                          tcm_lane_sram.sv \
