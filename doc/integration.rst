@@ -61,6 +61,9 @@ Clock             Period       Mode                Use
 both ports        10 ns        ``shift``           scan shift
 ================  ===========  ==================  ===================================================
 
+Either clock may run slower than its period, in any ratio to the other, and ``apb_pclk`` may be stopped while no APB
+access is in progress.
+
 The block is timed against the external delays below, with 35 ps of setup and 8 ps of hold uncertainty. Each port
 is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and to drive 4 fF.
 
@@ -77,8 +80,9 @@ Both resets are active low with asynchronous assertion and are synchronized insi
 released at any time. Each must be held low for at least two cycles of its clock. A core reset (``rst_n``) drops
 every request in flight without a response, so it must be applied together with the vector core and the NoC port,
 or while they are idle. An APB reset (``apb_presetn``) alone can be applied at any time and leaves the memory, the
-live configuration and all traffic untouched. In operation ``test_mode`` and ``scan_enable`` are held at 0.
-doc/interface.rst, section 5, gives the outcome of each reset at the ports.
+live configuration and all traffic untouched. In operation ``test_mode`` and ``scan_enable`` are held at 0. With
+``test_mode`` = 1 the ports keep the behaviour that doc/interface.rst gives, with the reset timing that its section 5
+gives for ``test_mode`` = 1. doc/interface.rst, section 5, gives the outcome of each reset at the ports.
 
 4 Test
 ======

@@ -141,9 +141,12 @@ A ready output is low in any of these cases:
 * the core domain is in reset, or leaving it (section 5),
 * fewer than two of the 32 slots are free,
 * a commit is waiting to be applied (section 4.3),
-* for ``vc_gather_ready``, the gather front still holds elements of earlier gathers that the sorter has not sent,
-* for ``vc_ls_ready``, the load/store front still holds an earlier line that waits for a free queue entry at one
-  of its banks.
+* for ``vc_gather_ready``, two gathers wait in the gather front behind one whose elements the sorter has not all
+  sent,
+* for ``vc_ls_ready``, two lines wait in the load/store front, the older one for a free queue entry at one of its
+  banks.
+
+Otherwise the ready is high.
 
 Up to 32 requests can be in flight. Both readies need two free slots. A gather and a load/store offered together
 are therefore both accepted, and the ring then holds 31 or 32 requests at most.
@@ -172,7 +175,9 @@ A gather is conflict-free when its eight samples lie in eight different banks, n
 ``vc_resp_ready`` is high. If such a gather is accepted at rising edge 0, ``vc_resp_valid`` is sampled high with its
 response at edge 14. This holds for any set of eight banks, and the spread of the latency over banks is 0. The
 specification's bound is 16 cycles. A stream of conflict-free gathers is accepted at one gather per cycle and
-answered at one response per cycle. On the turbo interleaver stream of doc/plan.rst, section 1.2, the block sustains
+answered at one response per cycle. A stream of gathers that each need *k* cycles of the sorter (the most elements in
+one bank, halved and rounded up) is accepted at one gather every *k* cycles while the gather queues have room and no
+other case holds the ready low. On the turbo interleaver stream of doc/plan.rst, section 1.2, the block sustains
 at least 0.6 gathers per cycle. Loads, stores and gathers with bank conflicts have no latency bound of their own.
 
 3 AXI4 slave
@@ -183,8 +188,8 @@ at least 0.6 gathers per cycle. Loads, stores and gathers with bank conflicts ha
 
 The slave serves the bursts below. One write burst and one read burst can be in progress at a time.
 ``axi_awready`` rises for a new write burst only after every beat of the previous one has been sent to the banks, and
-``axi_arready`` likewise for reads. ``axi_wready`` is low while no write burst is in progress, so W beats offered
-ahead of their AW wait.
+``axi_arready`` likewise for reads. The slave takes up to two W beats ahead of their AW and holds them until it
+arrives, and ``axi_wready`` is low while it holds two.
 
 ==============  ========================================  ==================================
 Field           Served                                    Error at address time
@@ -214,7 +219,8 @@ been acknowledged by its bank. A request accepted after the B response therefore
 3.3 Reads
 ---------
 
-R beats are sent in order with ``axi_rid`` equal to the burst's ``axi_arid`` and ``axi_rlast`` on beat ``AxLEN``.
+R beats are sent in the order of their bursts' AR handshakes, never interleaved, and in beat order within a burst,
+with ``axi_rid`` equal to the burst's ``axi_arid`` and ``axi_rlast`` on beat ``AxLEN``.
 Each beat carries the whole aligned 16-byte pair that holds its address, also at size 8. A burst with an error at
 address time returns ``AxLEN`` + 1 beats with ``RRESP`` = SLVERR and ``RDATA`` = 0, and reads nothing. Each 64-bit
 word is read in one SRAM access and is returned entirely old or entirely new.
@@ -232,9 +238,9 @@ With ``axi_bready`` low, the B response waits and the next write burst may wait 
 4.1 Register map
 ----------------
 
-The registers are listed below. Addresses are byte addresses, decoded from ``apb_paddr[11:2]``, and all other
-addresses are unmapped. Writes to HASH0, HASH1 and WEIGHTS go to staging registers in the APB domain. Each read returns
-a live value from the core domain, and a staging value is never read back.
+The registers are listed below. Addresses are byte addresses, and every address that is not in the table, one with
+``apb_paddr[1:0]`` not 0 included, is unmapped. Writes to HASH0, HASH1 and WEIGHTS go to staging registers in the
+APB domain. Each read returns a live value from the core domain, and a staging value is never read back.
 
 =========================  =================  ======  ===========  ===========================================
 Address                    Name               Access  Reset value  Read value
@@ -285,21 +291,25 @@ weights), and then writes COMMIT with bit 0, bit 1 or both. The commit proceeds 
 
 1. The APB side copies the selected staging groups into a transfer register once both sides of the handshake are
    idle, and requests the core domain.
-2. The core domain captures the transfer register and acknowledges. The COMMIT write then completes, and COMMIT
-   reads 1 from here on.
+2. The core domain captures the transfer register and acknowledges, and COMMIT reads 1 from here on. The COMMIT
+   write completes once the acknowledge has reached the APB side, which can be after steps 3 and 4.
 3. The core domain holds ``vc_gather_ready``, ``vc_ls_ready``, ``axi_awready`` and ``axi_arready`` low and waits
-   until nothing is in flight. Requests accepted before the hold finish normally.
+   until nothing is in flight. Requests accepted before the hold finish normally. A request is in flight until its
+   response is formed. A response that then waits at its port for ``vc_resp_ready``, ``axi_bready`` or
+   ``axi_rready`` does not hold the commit.
 4. The selected groups become live, the readies are released and COMMIT reads 0.
 
 A group that is not selected keeps its live value. A COMMIT write with both bits 0 applies nothing. A COMMIT write
 made while an earlier commit waits completes later, and both are applied whole and in the order written. Responses
-held back by ``vc_resp_ready``, ``axi_bready`` or ``axi_rready`` may delay a commit.
+held back at their ports can still delay a commit, because the requests behind them stay in flight until their
+responses can be formed.
 
 4.4 Hash changes
 ----------------
 
 A new hash maps words to other banks and rows. After a commit that changes the hash, the contents of the whole memory
-are undefined until they are written again. A weights-only commit leaves the contents as they are.
+are undefined until they are written again. A weights-only commit, or a hash commit of the value already live,
+leaves the contents as they are.
 
 5 Resets
 ========
@@ -331,7 +341,8 @@ The outcome of a reset of one domain alone is given below.
      - Core reset alone (``rst_n``)
      - APB reset alone (``apb_presetn``)
    * - Requests in flight
-     - dropped without a response: vector requests, AXI bursts with their B response and remaining R beats
+     - dropped without a response: vector requests, AXI bursts with their B response and remaining R beats, and
+       W beats taken ahead of their AW
      - unaffected
    * - Ready outputs
      - ``vc_gather_ready``, ``vc_ls_ready``, ``axi_awready``, ``axi_wready`` and ``axi_arready`` low from the
@@ -342,14 +353,16 @@ The outcome of a reset of one domain alone is given below.
        response offered at that edge may be taken, none after it.
      - unaffected
    * - Configuration
-     - live hash and weights 0, conflict counts 0, a captured commit not yet applied is discarded
+     - live hash and weights 0, conflict counts 0
      - staging registers 0, APB side of both handshakes cleared, live values unchanged
    * - APB accesses
-     - reads and COMMIT writes wait with ``apb_pready`` low until the core domain is out of reset, then complete
-       with the values after reset. Staging writes complete as usual.
+     - a read or COMMIT write that has not completed when ``rst_n`` falls, or that starts while the core domain is
+       in reset, waits with ``apb_pready`` low until the core domain is out of reset and completes with the values
+       after reset, and a COMMIT write among them is applied after release. Staging writes and accesses that end
+       with ``apb_pslverr`` = 1 complete as usual.
      - an access in progress is abandoned (the APB master is reset with it)
    * - Pending commit
-     - a COMMIT write not yet completed completes after release and is applied then
+     - a commit whose COMMIT write completed before ``rst_n`` fell, and that is not yet applied, is discarded
      - applied whole if the core domain has captured it, otherwise cancelled, never mixed
    * - Memory
      - contents kept, and still valid after the reset only if the live hash was already 0
@@ -402,13 +415,15 @@ means that either order can occur and the testbench must accept both.
      - Both return the same contents, with no effect on each other.
    * - Hash commit under traffic
      - Requests accepted before the hold use the old hash and finish. Requests are accepted again only after the new
-       hash is live. Memory contents are undefined afterwards.
+       hash is live. Memory contents are undefined afterwards if the hash changed.
    * - Weights commit under traffic
      - The same hold and drain. Contents are kept, and the new weights govern all grants after the commit.
    * - APB read under traffic
-     - Returns the live value when the core domain serves it. A conflict count is a snapshot and keeps counting.
+     - Returns the live value when the core domain serves it, unless a core reset asserts before the read completes
+       (section 5). A conflict count is a snapshot and keeps counting.
    * - APB access while the core domain is in reset
-     - Reads and COMMIT writes wait with ``apb_pready`` low. Staging writes complete at once.
+     - Reads and COMMIT writes wait with ``apb_pready`` low and complete with the values after reset (section 5).
+       Staging writes complete at once.
    * - APB reset during a pending commit
      - Applied whole if the core domain has captured it, otherwise cancelled, never mixed.
    * - Weights-only commit after an APB reset
@@ -416,7 +431,8 @@ means that either order can occur and the testbench must accept both.
    * - COMMIT write while a commit waits
      - Both are applied whole, in the order written.
    * - Core reset during a pending commit
-     - A commit already captured is discarded. A COMMIT write not yet completed is applied after release.
+     - A commit whose COMMIT write completed before ``rst_n`` fell is discarded. A COMMIT write not yet completed is
+       applied after release (section 5).
 
 7 Tile partition interface
 ==========================
@@ -511,8 +527,9 @@ or more is granted first, the higher count wins between two, and no count exceed
 The turn passes in the order gather, load/store, DMA, and a core reset gives it to the gather queue with one grant
 left. The queue that holds the turn is granted while it is eligible, and after as many grants as its weight the turn
 passes to the next queue with that queue's weight. If the holder is not eligible, the next eligible queue in that
-order is granted and takes the turn, and this grant is the first of its weight. A grant forced by a pass-over count
-changes neither the turn nor the grants left to its holder.
+order is granted. While the holder is eligible, a grant forced to another queue changes neither the turn nor the
+grants left to the holder, and a forced grant to the holder counts as one of its grants. While the holder is not
+eligible, the granted queue takes the turn, forced or not, and this grant is the first of its weight.
 
 While the gather and load/store queues of a bank both stay eligible and no DMA word waits, these rules give the
 repeating grant sequences below, whatever the DMA weight.
