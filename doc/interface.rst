@@ -22,7 +22,7 @@ Port               Dir  Width  Function
 ``apb_pclk``       in   1      APB clock, 10 ns, asynchronous to ``clk``
 ``apb_presetn``    in   1      APB domain reset, active low, asynchronous assertion
 ``scan_enable``    in   1      1 shifts the scan chains, 0 in operation
-``test_mode``      in   1      1 bypasses both reset synchronizers, 0 in operation
+``test_mode``      in   1      1 bypasses the core, AXI and APB reset synchronizers, 0 in operation
 ``scan_in``        in   40     chain inputs: [31:0] tile chains (tile *t*, chain *c* at bit 4 *t* + *c*),
                                [38:32] top core chains, [39] top APB chain
 ``scan_out``       out  40     chain outputs, numbered as ``scan_in``

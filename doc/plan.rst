@@ -67,7 +67,7 @@ reads it. Eight consecutive addresses form one gather.
 -------------
 
 The top holds the units below, one module per file. SRAMs, clock gates and synchronizers are instantiated only
-through the wrappers ``tcm_bank_sram``, ``tcm_lane_sram``, ``tcm_clock_gate``, ``tcm_sync`` and ``tcm_reset_sync``.
+through the wrappers ``tcm_bank_sram``, ``tcm_lane_sram``, ``tcm_clock_gate``, ``tcm_sync``, ``tcm_sync_clear`` and ``tcm_reset_sync``.
 
 =====================  ============  ==================================================================
 Unit                   Place         Function
@@ -435,15 +435,21 @@ tiles there. The bus plan gives the count at every cross-section and keeps each 
 The two are asynchronous. Each configuration value crosses from the APB domain as a held word behind a
 synchronized request and acknowledge, and counter and register reads cross back the same way. The transfer register
 of a commit has no reset and is loaded only while both sides of the handshake are idle. The core captures it when
-it sees the request.
+it sees the request. The APB side sees the core reset through a ``tcm_reset_sync`` of its own, clocked by
+``apb_pclk`` and never bypassed, which clears the request, the done flag and the acknowledge's synchronizer
+(``tcm_sync_clear``) as soon as the core reset asserts. An access that a core reset meets is then started again once
+the core domain is out of reset, and read data is taken only from an acknowledge given after the last core reset.
 
 8.2 Resets
 ----------
 
 Each domain has its own ``tcm_reset_sync`` (asynchronous assertion, release at the second rising edge of its clock
 after the reset input rises), bypassed when ``test_mode`` is 1. Every other flip-flop has a synchronous reset or none,
-because ASAP7 has no scan flip-flop with an asynchronous reset, and only valid bits, pointers, counters, state and
-configuration are reset. The tile registers the top's synchronized reset once more. Each ready output of a domain is
+because ASAP7 has no scan flip-flop with an asynchronous reset, except the four APB-side flops that the APB side's view
+of the core reset clears (section 8.1), and only valid bits, pointers, counters, state and configuration are reset.
+The tile registers the top's synchronized reset once more. The registers that drive its valid and credit bits towards
+the top clear one cycle earlier, from the reset input itself, and leave reset with the rest of the tile, so that
+nothing a tile sends before its reset reaches the top after the top has left reset. Each ready output of a domain is
 ANDed with its synchronizer output, so it falls as soon as the reset asserts, and no port accepts a transfer while the
 logic behind it is in reset. The AXI slave has a synchronizer of its own with a third stage in the north band, because
 its readies reach the north pins with 0.6 ns of the 1.111 ns period taken outside, and a path from the south band's
@@ -460,8 +466,9 @@ or cancelled, never mixed. doc/interface.rst gives the outcomes at the ports.
 8.3 Scan
 --------
 
-Every flip-flop is on a scan chain except the flops of the reset synchronizers and the first stages of the data
-synchronizers. No chain mixes clock domains. The chains are listed below. Chain lengths are estimates from the
+Every flip-flop is on a scan chain except the flops of the reset synchronizers, the first stages of the data
+synchronizers, and the APB side's request, done flag and acknowledge synchronizer, which have an asynchronous clear
+(section 8.1). No chain mixes clock domains. The chains are listed below. Chain lengths are estimates from the
 first cut.
 
 ===================  ============  =====================  =====================
