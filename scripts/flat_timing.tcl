@@ -170,20 +170,6 @@ if {$propagated} {
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
-# In shift the top holds the SE pins of its own scan flops only, and each
-# tile holds its own, so the copies' flops are held here.
-if {$mode eq "shift"} {
-  set tile_scan_flops {}
-  foreach tile $tiles {
-    lappend tile_scan_flops {*}[get_cells -quiet -filter "ref_name =~ SDFH*" [get_full_name $tile]/*]
-  }
-  if {![llength $tile_scan_flops]} {
-    puts "FAIL  flat timing $mode $corner: no scan flops found inside the tiles"
-    exit 1
-  }
-  set_case_analysis 1 [get_pins -of_objects $tile_scan_flops -filter "lib_pin_name == SE"]
-}
-
 # ============================================================================
 # Reports
 # ============================================================================

@@ -111,8 +111,9 @@ set ::clock_tree_built 1
 read_sdc $::env(TILE_FLOW)/tcm_tile.sdc
 estimate_parasitics -placement
 
-# Sign-off holds scan_enable low in the functional mode and times it at the
-# 10 ns shift clock, while the flow leaves it free for hold repair of the
+# Sign-off holds scan_enable low in the functional mode and times it into
+# every SE pin and clock gate test enable at the 10 ns shift clock
+# (tcm_tile_shift.sdc), while the flow leaves it free for hold repair of the
 # shift paths. Its setup paths at the functional clock are therefore not
 # repaired here.
 set_false_path -setup -from [get_ports scan_enable]

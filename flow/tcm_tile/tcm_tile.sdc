@@ -31,14 +31,13 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # Test
 # ============================================================================
 
-if {$tile_mode eq "shift"} {
-  set scan_flops [get_cells -filter {ref_name =~ SDFH*}]
-  # Shift selects the scan input of every scan flop. Only the flops' SE pins
-  # are held: the clock gates' test enables stay free, because OpenSTA
-  # passes no clock edge through a gate whose test enable is held high and
-  # the gated flops would lose their clock.
-  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter {lib_pin_name == SE}]
-} elseif {[info exists ::SIGNOFF_MODE]} {
+# In shift no case value is set on scan_enable, on the scan flops' SE pins or
+# on the clock gates' test enables, so the path from scan_enable into every
+# SE pin and test enable is timed at the shift period, and so are both
+# inputs of each scan multiplexer. A test enable held high would also stop
+# its clock in OpenSTA, because an ICG passes no clock edge with its SE pin
+# at 1.
+if {$tile_mode eq "func" && [info exists ::SIGNOFF_MODE]} {
   # Sign-off holds scan_enable low in this mode. The flow leaves it free,
   # because OpenSTA passes no clock edge through a clock gate whose test
   # enable is held high and shift paths would then miss hold repair.

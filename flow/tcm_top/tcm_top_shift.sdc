@@ -34,15 +34,11 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
 # Shift
 # ============================================================================
 
-# Every scan flop of the top selects its scan input. The value is set on the
-# flops' SE pins and not on scan_enable, because a clock gate whose test
-# enable is held high passes no clock edge in OpenSTA, so the gated flops
-# would lose their clock. The tiles' own scan flops are held inside the tile.
-# The synthesized netlist has no scan flops yet, and nothing to hold.
-set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
-if {[llength $scan_flops] > 0} {
-  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
-}
+# No case value is set on scan_enable, on the scan flops' SE pins or on the
+# clock gates' test enables, so the path from scan_enable into every SE pin
+# and test enable is timed at the shift period, and so are both inputs of
+# each scan multiplexer. A test enable held high would also stop its clock
+# in OpenSTA, because an ICG passes no clock edge with its SE pin at 1.
 
 # The tester holds test mode and keeps both resets released while it
 # shifts, so the reset synchronizers are bypassed and every reset is
@@ -107,6 +103,11 @@ set_input_delay  {*}$apb_outside -min 0            $apb_in
 set_output_delay {*}$apb_outside -max $port_budget $apb_out
 set_output_delay {*}$apb_outside -min 0            $apb_out
 
+# scan_enable also drives the SE pins of chain 39, so it is timed against
+# apb_pclk as well, with the same budget.
+set_input_delay  {*}$apb_outside -max $port_budget -add_delay [get_ports scan_enable]
+set_input_delay  {*}$apb_outside -min 0            -add_delay [get_ports scan_enable]
+
 # ============================================================================
 # Crossings between clk and apb_pclk
 # ============================================================================
@@ -123,3 +124,27 @@ set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
 # way, under the same bound.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+
+# The tester sets scan_enable against the shift clock of each chain, and it
+# is timed against each of them above. Its launch against one clock into
+# the flops of the other is not a crossing, so it is false.
+set_false_path -from [get_clocks clk]      -through [get_ports scan_enable] -to [get_clocks apb_pclk]
+set_false_path -from [get_clocks apb_pclk] -through [get_ports scan_enable] -to [get_clocks clk]
+
+# ============================================================================
+# Clock at every scan flop
+# ============================================================================
+
+# A case value that stops a clock gate (its test enable or scan_enable held
+# high) leaves the flops behind it without a rising clock edge, and their
+# paths untimed. Reading stops with an error if any scan flop has none.
+sta::find_timing
+set unclocked {}
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == CLK"] {
+  if {[sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max] eq "NULL"} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+if {[llength $unclocked] > 0} {
+  error "shift: [llength $unclocked] scan flops have no rising clock edge, among them [lrange $unclocked 0 4]"
+}
