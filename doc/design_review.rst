@@ -103,8 +103,8 @@ The findings, their fixes and the runs that cover them are listed below.
        shift paths go unrepaired for hold. The reset synchronizers use flip-flops with an asynchronous reset, which
        have no scan twin.
      - low
-     - The flow leaves ``scan_enable`` free and only the sign-off modes hold it. The reset synchronizers stay off
-       the chains.
+     - The flow leaves ``scan_enable`` free and only the functional sign-off mode holds it. The reset synchronizers
+       stay off the chains.
      - sign-off timing of the shift mode, the scan shift simulation through every chain
    * - R12
      - After an APB reset the staging hash is 0 while the live hash keeps its value. A commit meant only for the
@@ -118,9 +118,11 @@ The findings, their fixes and the runs that cover them are listed below.
        passes no clock edge through a gate whose enable is held at 1, so the flip-flops behind the gates are not
        timed.
      - medium
-     - In shift mode the case value is set on the scan flip-flops' SE pins and the clock gates' test enables stay
-       free. The constraints fail if a scan flip-flop has no clock.
-     - sign-off timing of the shift mode
+     - In shift mode no case value is set on ``scan_enable``, the scan flip-flops' SE pins or the clock gates'
+       test enables, so ``scan_enable`` is timed into every SE pin at the shift period. The shift constraints of
+       both levels stop with an error if a scan flip-flop has no rising clock edge.
+     - sign-off timing of the shift mode; the constraints' own check, seen to fail on copies that hold
+       ``scan_enable`` or one test enable at 1 (runs/shift_constraints.rst)
    * - R14
      - If a queue were eligible only when the return buffer had room for its own beats, a bank with one free beat
        would keep granting one-beat gather elements and pass over a two-beat load or DMA read more than eight times.

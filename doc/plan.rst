@@ -486,11 +486,14 @@ is placed beside its tile's ``scan_in`` pin, as a station is, so that the long w
 within the port's budget, and the head's own wire to the tile is short. The tail is a functional flip-flop of the
 south band next to the ``scan_out`` pin. The tile
 declares its four chains on its own ``scan_in`` and ``scan_out`` ports. ``scan_out`` is tied to 0 in the RTL and the
-flow stitches the chains. In the ``shift`` mode both clock ports run at 10 ns, and the constraints set the scan enable
-by case analysis on the scan flip-flops' SE pins, not on the port. The clock gates' test enables stay free, because
-OpenSTA passes no clock edge through an ICG whose enable is held at 1, and the constraints stop with an error if any
-scan flip-flop is left without a clock. The flow's constraints leave ``scan_enable`` free in all mode to let shift
-paths get hold repair.
+flow stitches the chains. In the ``shift`` mode both clock ports run at 10 ns, and no case value is set on
+``scan_enable``, on the scan flip-flops' SE pins or on the clock gates' test enables. The path from ``scan_enable``
+into every SE pin and test enable is therefore timed at the shift period, with the scan ports' 40% budget at the top
+(against ``clk``, and against ``apb_pclk`` for chain 39) and the tile's own 60% at the tile, and both inputs of each
+scan multiplexer are timed. A test enable held at 1 would also stop its clock, because OpenSTA passes no clock edge
+through an ICG whose enable is held at 1. The shift constraints of both levels stop with an error if any scan
+flip-flop has no rising clock edge. The functional sign-off mode holds ``scan_enable`` at 0, and the flow's
+constraints leave it free so that shift paths get hold repair.
 
 8.4 Clock gating
 ----------------

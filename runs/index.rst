@@ -99,6 +99,8 @@ top k4 cts             probe     clock tree             -0.026    -1.322    -0.2
 top r14                758c554   global route, repair   +0.000    0.0       -0.120    0         n/r    n/r              top_route.rst
 top r14 route          758c554   detailed, 27 iter.     -0.107    -2.51     -0.059    0         0      95807 (65%)      top_route.rst
 top r14e ECO           260976d   ECO, routed again      -0.032    -0.110    -0.052    0         0      95842 (65%)      top_route.rst
+tile shift SDC         80c7e95   scan netlist, STA      n/r       n/r       n/r       n/r       n/r    n/r              shift_constraints.rst
+top shift SDC          80c7e95   scan netlist, STA      n/r       n/r       n/r       n/r       n/r    n/r              shift_constraints.rst
 =====================  ========  =====================  ========  ========  ========  ========  =====  ===============  ======================
 
 2 History
