@@ -90,7 +90,23 @@ apart: ``all_registers -edge_triggered -clock [all_clocks]`` (and ``-rise_clock`
 the tile, and ``check_setup -no_clock`` reported nothing, because OpenSTA still counts ``clk`` as the clock of those
 pins although no rising edge reaches them.
 
-5 Not checked
+5 Early sign-off runs
+=====================
+
+``signoff run --early`` was run on both scan netlists of section 3. The tile's run passed lock, placement (taps),
+exceptions, constrained and sdc (SIGNOFF PARTIAL). The top's run passed lock, exceptions and sdc. Its placement
+check could not run on a database without rows, and its constrained check failed on the two false paths of section
+2, which it counts as crossings without a bound::
+
+    FAIL  constrained  18 of 19 items passed, 86 s
+            fail crossings/shift: clk to apb_pclk: no bound on the paths to u_apb_regs.done$_SDFF_PN0_/SE,
+            u_apb_regs.read_data[0]$_DFFE_PP_/SE and 138 more; apb_pclk to clk: no bound on the paths to
+            hold_seen$_SDFF_PN0_/SE, scan_head[0]$_DFF_P_/SE and 12932 more
+
+A bound in place of the false paths would have to cover the port's 4 ns input delay, and the specification's limit
+on the longest ``set_max_delay`` is one core period (1.111 ns). The item stands in signoff/pending.
+
+6 Not checked
 =============
 
 Neither level was laid out or signed off with these constraints. The figures above have no clock tree, wires or

@@ -127,7 +127,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 
 # The tester sets scan_enable against the shift clock of each chain, and it
 # is timed against each of them above. Its launch against one clock into
-# the flops of the other is not a crossing, so it is false.
+# the flops of the other is not a crossing, so it is false. Sign-off's
+# crossing check still counts it as an unbounded crossing (signoff/pending).
 set_false_path -from [get_clocks clk]      -through [get_ports scan_enable] -to [get_clocks apb_pclk]
 set_false_path -from [get_clocks apb_pclk] -through [get_ports scan_enable] -to [get_clocks clk]
 
