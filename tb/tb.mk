@@ -19,7 +19,8 @@ $(BENCH_SIM): $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
 	  -Mdir $(BENCH_DIR)/obj -o tcm_top_tb $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
 
 # One run per line of tb/runs.txt. A run passes only when its last line, after Verilator's own closing
-# lines (which start with "- "), is BENCH PASS.
+# lines (which start with "- "), is BENCH PASS. A failed run shows its BENCH FAIL line, or the first error
+# when a design assertion stopped it.
 bench-run: bench-build
 	@status=0; \
 	while read -r args; do \
@@ -33,7 +34,7 @@ bench-run: bench-build
 	  if [ "$$last" = "BENCH PASS" ]; then \
 	    echo "PASS  $$name  $$ms ms"; \
 	  else \
-	    echo "FAIL  $$name  $$ms ms: $$(grep -m 1 'BENCH FAIL' $$log || echo "$$last")"; \
+	    echo "FAIL  $$name  $$ms ms: $$(grep -m 1 -E 'BENCH FAIL|%Error' $$log || echo "$$last")"; \
 	    status=1; \
 	  fi; \
 	  grep '^FIGURE' $$log | sed 's/^/      /'; \

@@ -264,6 +264,8 @@ package tcm_bench_pkg;
     int          poss_done  [WORDS][POSS];
     int          poss_count [WORDS];
     bit          unsettled;
+    bit          cut_writes_undefined;
+    int          cut_words[$];
 
     // writes accepted and not yet acknowledged at the port
     bit          fw_valid [WRITES];
@@ -286,6 +288,7 @@ package tcm_bench_pkg;
     int stat_checked;
     int stat_unchecked;
     int stat_overflow;
+    int stat_cut_words;
     int stat_responses;
     int stat_b;
     int stat_r_beats;
@@ -304,12 +307,14 @@ package tcm_bench_pkg;
       rb_count   = 0;
       owner_next = 1;
       unsettled  = 1'b0;
+      cut_writes_undefined = 1'b0;
       invalidate();
       clear_marks();
       clear_stats();
       stat_checked   = 0;
       stat_unchecked = 0;
       stat_overflow  = 0;
+      stat_cut_words = 0;
       max_in_flight  = 0;
     endfunction
 
@@ -378,7 +383,8 @@ package tcm_bench_pkg;
     endfunction
 
     // A core reset drops every request. Memory is kept only under hash 0, where a write cut short may or may
-    // not have landed.
+    // not have landed. With cut_writes_undefined set, a word that such a write addressed is not checked again
+    // until it is written anew.
     function void flush_after_reset(input bit keep_memory, input int cycle);
       exp_head  = 0;
       exp_count = 0;
@@ -388,7 +394,11 @@ package tcm_bench_pkg;
       if (keep_memory && !unsettled) begin
         for (int i = 0; i < WRITES; i++) begin
           if (fw_valid[i]) begin
-            if (poss_count[fw_word[i]] > 0) begin
+            if (cut_writes_undefined) begin
+              poss_count[fw_word[i]] = 0;
+              cut_words.push_back(int'(fw_word[i]));
+              stat_cut_words++;
+            end else if (poss_count[fw_word[i]] > 0) begin
               add_possible(fw_word[i], fw_value[i], fw_source[i], cycle);
             end
             fw_valid[i] = 1'b0;

@@ -233,6 +233,15 @@ module tcm_top_tb;
   // commit hold watch
   bit commit_watch;
 
+  // core domain reset as seen at the ports
+  bit      core_held;
+  realtime core_fall_time;
+  realtime clk_rise_time;
+  realtime clk_rise_period;
+  realtime apb_rise_time;
+  int      apb_reset_completions;
+  bit      apb_sweep_on;
+
   // random traffic
   bit traffic_on;
   int traffic_gather_pct;
@@ -369,6 +378,8 @@ module tcm_top_tb;
     prev_b_stall         = 1'b0;
     prev_r_stall         = 1'b0;
     commit_watch         = 1'b0;
+    apb_reset_completions = 0;
+    apb_sweep_on          = 1'b0;
 
     traffic_on         = 1'b0;
     traffic_gather_pct = 0;
@@ -1005,6 +1016,71 @@ module tcm_top_tb;
     apb_pwrite  = 1'b0;
     apb_paddr   = 12'(rng.next32());
     apb_pwdata  = rng.next32();
+  endtask
+
+  // ==========================================================================
+  // Core domain reset, judged from the ports
+  // ==========================================================================
+
+  // The core domain is in reset from the fall of rst_n to the second rising edge of clk after its rise, or
+  // to the rise itself in test mode.
+  always @(negedge rst_n) begin
+    core_held      = 1'b1;
+    core_fall_time = $realtime;
+  end
+
+  always @(posedge rst_n) begin
+    if (!test_mode) begin
+      repeat (2) @(posedge clk);
+    end
+    if (rst_n) begin
+      core_held = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    clk_rise_period = $realtime - clk_rise_time;
+    clk_rise_time   = $realtime;
+  end
+
+  always @(posedge apb_pclk) begin
+    apb_rise_time = $realtime;
+  end
+
+  // reads of a register and COMMIT writes are served by the core domain
+  function automatic bit apb_needs_core(input logic write, input logic [11:0] addr);
+    if (write) begin
+      return addr[11:2] == REG_COMMIT[11:2];
+    end
+    return addr[11:2] <= REG_COMMIT[11:2] || (addr[11:2] >= REG_CONFLICTS[11:2] && addr[11:2] < REG_CONFLICTS[11:2] + 10'd16);
+  endfunction
+
+  always @(posedge apb_pclk) begin
+    if (checks_on && core_held && apb_presetn && apb_psel && apb_penable && apb_pready &&
+        apb_needs_core(apb_pwrite, apb_paddr)) begin
+      apb_reset_completions++;
+      if (!apb_sweep_on) begin
+        fail($sformatf("APB %s of 0x%03h completed while the core domain was in reset",
+                       apb_pwrite ? "write" : "read", apb_paddr));
+      end
+    end
+  end
+
+  // A reset edge within 20 ps of a rising clock edge is moved 40 ps later, so that no race between
+  // zero-delay events decides which side of the edge it falls on.
+  task automatic keep_clear_of_edges();
+    realtime since_clk;
+    realtime since_apb;
+    for (int n = 0; n < 4; n++) begin
+      since_clk = $realtime - clk_rise_time;
+      since_apb = $realtime - apb_rise_time;
+      if (since_clk < 0.02 || since_clk > clk_rise_period - 0.02 || since_apb < 0.02 ||
+          since_apb > 2.0 * APB_HALF_NS - 0.02) begin
+        #0.04;
+      end else begin
+        break;
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -2426,6 +2502,466 @@ module tcm_top_tb;
   endtask
 
   // ==========================================================================
+  // Test: APB accesses met by a core reset
+  // ==========================================================================
+  localparam int  SWEEP_ACCESSES = 80;
+  localparam real SWEEP_STEP_NS  = 0.7;
+  localparam int  SWEEP_REPORTS  = 12;
+  localparam int  LATE_COMMITS   = 6;
+
+  realtime     sweep_setup_time;
+  realtime     sweep_done_time;
+  logic [31:0] sweep_rdata;
+  bit          sweep_slverr;
+  bit          sweep_done;
+  bit          sweep_reset_done;
+
+  // One read or COMMIT write. A core reset falls offset_ns after its setup edge and lasts reset_cycles.
+  task automatic swept_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                              input real offset_ns, input int reset_cycles);
+    int waits;
+    sweep_done       = 1'b0;
+    sweep_reset_done = 1'b0;
+    sweep_slverr     = 1'b0;
+    sweep_rdata      = '0;
+    @(posedge apb_pclk);
+    #(APB_DRIVE_NS);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = addr;
+    apb_pwdata  = write ? wdata : rng.next32();
+    @(posedge apb_pclk);
+    sweep_setup_time = $realtime;
+    fork
+      begin
+        #(offset_ns);
+        keep_clear_of_edges();
+        rst_n = 1'b0;
+        #(real'(reset_cycles) * period_ns);
+        keep_clear_of_edges();
+        rst_n = 1'b1;
+        sweep_reset_done = 1'b1;
+      end
+    join_none
+    #(APB_DRIVE_NS);
+    apb_penable = 1'b1;
+    waits = 0;
+    while (!sweep_done && waits < 400) begin
+      @(posedge apb_pclk);
+      if (apb_pready) begin
+        sweep_done      = 1'b1;
+        sweep_rdata     = apb_prdata;
+        sweep_slverr    = apb_pslverr;
+        sweep_done_time = $realtime;
+      end else begin
+        waits++;
+      end
+    end
+    #(APB_DRIVE_NS);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_paddr   = 12'(rng.next32());
+    apb_pwdata  = rng.next32();
+  endtask
+
+  // clears the live hash and weights
+  task automatic short_core_reset();
+    @(posedge clk);
+    #(reset_edge_ns);
+    rst_n = 1'b0;
+    wait_cycles(3);
+    release_core_reset();
+    wait_ready_after_reset(12);
+  endtask
+
+  // A response waiting at the port may not hold a commit, so four gathers are held: those behind the first
+  // are still in the ring, and a commit waits for them.
+  task automatic hold_commit_behind_responses(input int rows[$]);
+    int n;
+    set_readies(0, 100, 100);
+    for (int g = 0; g < 4; g++) begin
+      gather_queue.push_back(stim.bank_gather(rng.below(16), rows, 8'd0));
+    end
+    n = 0;
+    while (sb.exp_count < 4 && n < 100) begin
+      @(posedge clk);
+      n++;
+    end
+    if (sb.exp_count < 4) begin
+      fail($sformatf("%0d of the 4 gathers that hold a commit were accepted", sb.exp_count));
+    end
+  endtask
+
+  // A read or COMMIT write met by a core reset waits until the core domain is out of reset and is then
+  // served with the values after reset. One completed before the reset fell keeps the value from before,
+  // and a commit that it wrote and that was not yet applied is discarded. The sweep moves the reset over the
+  // whole access in steps of SWEEP_STEP_NS, which are locked to neither clock.
+  task automatic test_apb_core_reset();
+    logic [35:0] hash_a;
+    logic [11:0] weights_a;
+    logic [35:0] live_hash;
+    logic [11:0] live_weights;
+    logic [35:0] expected_hash;
+    logic [11:0] expected_weights;
+    logic [31:0] value_before;
+    logic [31:0] expected;
+    logic [11:0] addr;
+    int          rows[$];
+    int          kind;
+    int          bank;
+    int          reset_cycles;
+    int          completions;
+    real         offset_ns;
+    bit          held;
+    bit          live_set;
+    bit          fell_first;
+    bit          in_reset;
+    bit          wrong;
+    int          reads;
+    int          commits;
+    int          met;
+    int          during_reset;
+    int          wrong_values;
+    int          wrong_reads;
+    int          applied;
+    int          discarded;
+    int          reports;
+    logic [31:0] value;
+    string       access_name;
+    string       when;
+    string       error;
+
+    watchdog_cycles = 100000;
+    for (int row = 0; row < 16; row++) begin
+      rows.push_back(row);
+    end
+    do begin
+      hash_a = random_hash();
+    end while (hash_a[26:0] == '0);
+    weights_a = random_weights();
+    stage_config(hash_a, weights_a);
+
+    reads        = 0;
+    commits      = 0;
+    met          = 0;
+    during_reset = 0;
+    wrong_values = 0;
+    wrong_reads  = 0;
+    applied      = 0;
+    discarded    = 0;
+    reports      = 0;
+    live_set     = 1'b0;
+    apb_sweep_on = 1'b1;
+    for (int k = 0; k < SWEEP_ACCESSES; k++) begin
+      kind         = k % 3;
+      offset_ns    = 0.13 + SWEEP_STEP_NS * real'(k);
+      reset_cycles = 2 + rng.below(20);
+      held         = kind == 2 && (k / 3) % 2 == 1;
+
+      // reads: a live non-zero hash and CONFLICTS_b at 3 from one gather in bank b
+      if (kind < 2) begin
+        commit_hash(hash_a, 2'b11);
+        bank = rng.below(16);
+        gather_queue.push_back(stim.bank_gather(bank, rows, 8'd0));
+        wait_idle(300, "one-bank gather ahead of a swept read");
+        addr         = (kind == 0) ? REG_CONFLICTS + 12'(4 * bank) : REG_HASH0;
+        value_before = (kind == 0) ? 32'd3 : {5'd0, hash_a[26:0]};
+        reads++;
+      end
+
+      // COMMIT writes from live values 0, half of them held by a response that is not taken
+      if (kind == 2) begin
+        if (live_set) begin
+          short_core_reset();
+          live_set = 1'b0;
+        end
+        if (held) begin
+          hold_commit_behind_responses(rows);
+        end
+        sb.unsettled = 1'b1;
+        sb.invalidate();
+        addr = REG_COMMIT;
+        commits++;
+      end
+
+      completions = apb_reset_completions;
+      swept_access(kind == 2, addr, 32'd3, offset_ns, reset_cycles);
+      while (!sweep_reset_done) begin
+        @(posedge clk);
+      end
+      while (core_held) begin
+        @(posedge clk);
+      end
+      set_readies(100, 100, 100);
+      if (!sweep_done) begin
+        $display("FIGURE apb_core_reset_accesses %0d", k + 1);
+        fail($sformatf("%s of 0x%03h with a core reset %0.2f ns after its setup edge got no apb_pready in 400 cycles",
+                       kind == 2 ? "COMMIT write" : "read", addr, core_fall_time - sweep_setup_time));
+      end
+      wait_ready_after_reset(12);
+
+      fell_first = core_fall_time < sweep_done_time;
+      in_reset   = apb_reset_completions != completions;
+      if (fell_first) begin
+        met++;
+      end
+      if (in_reset) begin
+        during_reset++;
+      end
+
+      // a read returns the value from before the reset only if it completed before the reset fell
+      if (kind < 2) begin
+        expected = fell_first ? 32'd0 : value_before;
+        wrong = sweep_slverr || sweep_rdata != expected;
+        live_hash        = '0;
+        live_weights     = '0;
+        expected_hash    = '0;
+        expected_weights = '0;
+        sb.unsettled     = 1'b0;
+      end else begin
+        wait_commit_applied();
+        read_live(live_hash, live_weights);
+        expected_hash    = fell_first ? hash_a : '0;
+        expected_weights = fell_first ? weights_a : '0;
+        wrong = sweep_slverr || live_hash != expected_hash || live_weights != expected_weights;
+        if (live_hash == hash_a && live_weights == weights_a) begin
+          applied++;
+        end else if (live_hash == '0 && live_weights == '0) begin
+          discarded++;
+        end
+        stim.hash    = live_hash;
+        sb.unsettled = 1'b0;
+        live_set     = live_hash != '0 || live_weights != '0;
+      end
+      if (wrong) begin
+        wrong_values++;
+        if (kind < 2) begin
+          wrong_reads++;
+        end
+      end
+      if ((wrong || in_reset) && reports < SWEEP_REPORTS) begin
+        reports++;
+        when  = in_reset ? "in reset" : (fell_first ? "after release" : "before the reset");
+        error = sweep_slverr ? " with PSLVERR" : "";
+        if (kind < 2) begin
+          $display("apb_core_reset access %0d: read of 0x%03h, reset at +%0.2f ns for %0d cycles, completed at +%0.2f ns %s, returned 0x%08h%s, expected 0x%08h",
+                   k, addr, core_fall_time - sweep_setup_time, reset_cycles, sweep_done_time - sweep_setup_time,
+                   when, sweep_rdata, error, expected);
+        end else begin
+          access_name = held ? "COMMIT write held by a response" : "COMMIT write";
+          $display("apb_core_reset access %0d: %s, reset at +%0.2f ns for %0d cycles, completed at +%0.2f ns %s%s, live hash 0x%09h weights 0x%03h after, expected 0x%09h and 0x%03h",
+                   k, access_name, core_fall_time - sweep_setup_time, reset_cycles,
+                   sweep_done_time - sweep_setup_time, when, error, live_hash, live_weights,
+                   expected_hash, expected_weights);
+        end
+      end
+    end
+
+    // COMMIT writes that completed and wait in the core behind a held response, then a core reset
+    for (int k = 0; k < LATE_COMMITS; k++) begin
+      if (live_set) begin
+        short_core_reset();
+      end
+      hold_commit_behind_responses(rows);
+      sb.unsettled = 1'b1;
+      sb.invalidate();
+      apb_write(REG_COMMIT, 32'd3);
+      sweep_done_time = apb_done_time;
+      apb_read(REG_COMMIT, value);
+      if (sb.exp_count == 0 || value != 32'd1) begin
+        fail($sformatf("a commit behind a held response reads COMMIT 0x%08h with %0d responses outstanding",
+                       value, sb.exp_count));
+      end
+      reset_cycles = 2 + rng.below(20);
+      #(real'(rng.below(20000)) / 1000.0);
+      keep_clear_of_edges();
+      rst_n = 1'b0;
+      #(real'(reset_cycles) * period_ns);
+      keep_clear_of_edges();
+      rst_n = 1'b1;
+      while (core_held) begin
+        @(posedge clk);
+      end
+      set_readies(100, 100, 100);
+      wait_ready_after_reset(12);
+      wait_commit_applied();
+      read_live(live_hash, live_weights);
+      commits++;
+      if (live_hash == '0 && live_weights == '0) begin
+        discarded++;
+      end else begin
+        wrong_values++;
+        if (reports < SWEEP_REPORTS) begin
+          reports++;
+          $display("apb_core_reset late commit %0d: completed %0.2f ns before the reset, live hash 0x%09h weights 0x%03h after, expected 0",
+                   k, core_fall_time - sweep_done_time, live_hash, live_weights);
+        end
+      end
+      stim.hash    = live_hash;
+      sb.unsettled = 1'b0;
+      live_set     = live_hash != '0 || live_weights != '0;
+    end
+    apb_sweep_on = 1'b0;
+
+    $display("FIGURE apb_core_reset_accesses %0d", SWEEP_ACCESSES + LATE_COMMITS);
+    $display("FIGURE apb_core_reset_reads %0d", reads);
+    $display("FIGURE apb_core_reset_commits %0d", commits);
+    $display("FIGURE apb_core_reset_met_before_completion %0d", met);
+    $display("FIGURE apb_core_reset_completed_in_reset %0d", during_reset);
+    $display("FIGURE apb_core_reset_wrong_values %0d", wrong_values);
+    $display("FIGURE apb_core_reset_wrong_reads %0d", wrong_reads);
+    $display("FIGURE apb_core_reset_commits_applied %0d", applied);
+    $display("FIGURE apb_core_reset_commits_discarded %0d", discarded);
+    if (during_reset != 0 || wrong_values != 0) begin
+      fail($sformatf("of %0d reads and COMMIT writes met by a core reset, %0d completed while the core domain was in reset and %0d ended with a wrong value",
+                     SWEEP_ACCESSES + LATE_COMMITS, during_reset, wrong_values));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: two-cycle core resets in traffic
+  // ==========================================================================
+  localparam int TILE_RESETS = 30;
+
+  // rst_n low over exactly two rising edges of clk, at a random phase, with requests offered at the release
+  task automatic two_edge_core_reset();
+    realtime period;
+    realtime phase;
+    realtime longest;
+    realtime length;
+    realtime rise_time;
+    @(posedge clk);
+    period = clk_rise_period;
+    phase  = period * (0.05 + 0.9 * real'(rng.below(1000)) / 1000.0);
+    #(phase);
+    rst_n = 1'b0;
+    longest = 3.0 * period - phase - 0.05 * period;
+    if (longest > 2.5 * period) begin
+      longest = 2.5 * period;
+    end
+    length    = 2.0 * period + (longest - 2.0 * period) * real'(rng.below(1000)) / 1000.0;
+    rise_time = $realtime + length;
+
+    // the first edge in reset drops the AXI channels, so new bursts follow it
+    @(posedge clk);
+    #(drive_ns * 2.0);
+    if (gather_queue.size() == 0) begin
+      gather_queue.push_back(stim.random_gather());
+    end
+    if (ls_queue.size() == 0) begin
+      ls_queue.push_back(stim.random_ls());
+    end
+    if (aw_queue.size() == 0) begin
+      enqueue_write(stim.random_write_burst());
+    end
+    if (ar_queue.size() == 0) begin
+      read_burst(stim.random_read_burst());
+    end
+    #(rise_time - $realtime);
+    rst_n = 1'b1;
+    if (core_reset_edges != 2) begin
+      fail($sformatf("bench reset spanned %0d rising edges of clk, not 2", core_reset_edges));
+    end
+    rewrite_cut_rows();
+  endtask
+
+  // Rows whose words a reset left undefined are written again by stores, because the bench drops its AXI
+  // queues at a reset and a rewrite queued there could be lost to the next one.
+  task automatic rewrite_cut_rows();
+    bit rows[64];
+    int row;
+    foreach (rows[r]) begin
+      rows[r] = 1'b0;
+    end
+    while (sb.cut_words.size() > 0) begin
+      row = sb.cut_words.pop_front() / 16;
+      if (row < 64) begin
+        rows[row] = 1'b1;
+      end
+    end
+    foreach (rows[r]) begin
+      if (rows[r]) begin
+        fill_row(r, 1'b0);
+      end
+    end
+  endtask
+
+  function automatic int undefined_words(input int first, input int count);
+    int n;
+    n = 0;
+    for (int w = first; w < first + count; w++) begin
+      if (sb.poss_count[w] == 0) begin
+        n++;
+      end
+    end
+    return n;
+  endfunction
+
+  // Random bursts, gathers, loads and stores to words 0..1023 under hash 0, cut by two-cycle core resets.
+  // After each reset every response must carry the memory's data, except for words that a request cut by
+  // the reset was writing, which stay unchecked until written again.
+  task automatic test_tile_reset();
+    int mode;
+    int checked_before;
+    int responses;
+
+    if (!$value$plusargs("test_mode=%d", mode)) begin
+      mode = 1;
+    end
+    watchdog_cycles = 60000;
+    for (int row = 0; row < 64; row++) begin
+      stim.pool_row(row);
+      fill_row(row, row % 2 == 1);
+      for (int k = 0; k < 4; k++) begin
+        stim.ls_pool.push_back(row * 4 + k);
+      end
+    end
+    stim.dma_row_first = 0;
+    stim.dma_row_count = 64;
+    wait_idle(4000, "fill of words 0 to 1023");
+
+    test_mode   = 1'(mode);
+    scan_enable = 1'b0;
+    sb.cut_writes_undefined = 1'b1;
+    checked_before = sb.stat_checked;
+    gather_idle_pct = 10;
+    ls_idle_pct     = 10;
+    set_traffic(70, 50, 100, 100);
+    set_readies(100, 100, 100);
+    traffic_on = 1'b1;
+    wait_cycles(60);
+    for (int r = 0; r < TILE_RESETS; r++) begin
+      wait_cycles(30 + rng.below(120));
+      two_edge_core_reset();
+    end
+    wait_cycles(100);
+    traffic_on = 1'b0;
+    wait_idle(3000, "traffic after the last reset");
+    $display("FIGURE tile_reset_undefined_words %0d", undefined_words(0, 1024));
+
+    // every word read back by AXI and by gathers
+    for (int n = 0; n < 32; n++) begin
+      read_burst(stim.build_burst(16'(n * 256), 16, 4, BURST_INCR, 8'd0));
+    end
+    for (int g = 0; g < 128; g++) begin
+      for (int l = 0; l < 8; l++) begin
+        stim.lane_sample[l] = {13'(g * 8 + l), 1'(rng.below(2))};
+      end
+      gather_queue.push_back(stim.build_gather(1'b0, 8'd0));
+    end
+    wait_idle(3000, "read back of words 0 to 1023");
+    responses = sb.stat_checked - checked_before;
+    $display("FIGURE tile_reset_test_mode %0d", mode);
+    $display("FIGURE tile_reset_resets %0d", TILE_RESETS);
+    $display("FIGURE tile_reset_checked_after_resets %0d", responses);
+    $display("FIGURE tile_reset_words_cut %0d", sb.stat_cut_words);
+    $display("FIGURE unchecked_elements %0d", sb.stat_unchecked);
+    test_mode = 1'b0;
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin
@@ -2463,17 +2999,19 @@ module tcm_top_tb;
 
     power_on_reset();
     case (test_name)
-      "workload":     test_workload();
-      "latency":      test_latency();
-      "peak":         test_peak();
-      "random":       test_random();
-      "core_reset":   test_core_reset();
-      "apb_reset":    test_apb_reset();
-      "backpressure": test_backpressure();
-      "weights":      test_weights();
-      "hash_commit":  test_hash_commit();
-      "axi":          test_axi();
-      default:        fail($sformatf("unknown test '%s'", test_name));
+      "workload":             test_workload();
+      "latency":              test_latency();
+      "peak":                 test_peak();
+      "random":               test_random();
+      "core_reset":           test_core_reset();
+      "apb_reset":            test_apb_reset();
+      "backpressure":         test_backpressure();
+      "weights":              test_weights();
+      "hash_commit":          test_hash_commit();
+      "axi":                  test_axi();
+      "apb_core_reset":       test_apb_core_reset();
+      "tile_reset_test_mode": test_tile_reset();
+      default:                fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_pass();
   end
