@@ -11,6 +11,9 @@ source scripts/step.sh
 step top-function signoff run signoff/tcm_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
 step tile-function signoff run signoff/tcm_tile.toml --only lock,design,bench --out build/signoff/ci_tile
 
+# every run of tb/runs.txt, those beyond sign-off's bench list included
+step bench make bench
+
 # tile flow through global placement
 step tile-place make tile-place
 step tile-place-gate make tile-place-checks
