@@ -61,9 +61,13 @@ set sdc     [dict get {func flow/tcm_top/tcm_top.sdc shift flow/tcm_top/tcm_top_
 # Sign-off writes each level's netlist and its SPEF per corner.
 if {$parasitics eq "signoff"} {
   set label "sign-off parasitics"
+  # FLAT_SIGNOFF_TCM_TOP and FLAT_SIGNOFF_TCM_TILE name a run's --out folder,
+  # by default sign-off's own build/signoff/LEVEL.
   foreach level {tcm_top tcm_tile} {
-    dict set netlist $level build/signoff/$level/layout/final.v
-    dict set spef    $level build/signoff/$level/parasitics/$process.spef
+    set key FLAT_SIGNOFF_[string toupper $level]
+    set out [expr {[info exists ::env($key)] && $::env($key) ne "" ? $::env($key) : "build/signoff/$level"}]
+    dict set netlist $level $out/layout/final.v
+    dict set spef    $level $out/parasitics/$process.spef
   }
 } else {
   set label "estimated, not sign-off"

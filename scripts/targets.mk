@@ -50,6 +50,10 @@ FLAT_VIEW_RUN   = cd $(ROOT) && FLAT_LEVEL=$(1) FLAT_DB=$(2) FLAT_WORK=$(FLAT_WO
 
 .PHONY: flat-timing
 
+# A sign-off run's --out folder of each level; empty is sign-off's default.
+FLAT_SIGNOFF_TCM_TOP  ?=
+FLAT_SIGNOFF_TCM_TILE ?=
+
 flat-timing:
 	@mkdir -p $(FLAT_WORK)
 ifeq ($(FLAT_PARASITICS),estimated)
@@ -63,6 +67,7 @@ endif
 	    log=$(FLAT_WORK)/$${mode}_$${corner}.log; \
 	    if ( cd $(ROOT) && FLAT_WORK=$(FLAT_WORK) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLAT_PARASITICS=$(FLAT_PARASITICS) \
 	         FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	         FLAT_SIGNOFF_TCM_TOP=$(FLAT_SIGNOFF_TCM_TOP) FLAT_SIGNOFF_TCM_TILE=$(FLAT_SIGNOFF_TCM_TILE) \
 	         $(STA) -no_init -no_splash -threads 4 -exit $(TARGETS_DIR)/flat_timing.tcl ) > $$log 2>&1 \
 	       && grep -q '^PASS ' $$log; then :; else failed=$$((failed + 1)); fi; \
 	    grep -E '^(PASS|FAIL|boundary) ' $$log || { echo "FAIL  flat $$mode $$corner: no result, see $$log"; tail -3 $$log; }; \
