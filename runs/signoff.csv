@@ -27,18 +27,18 @@ tcm_tile,bench_weights_ls_turn_ratio_most,0.25
 tcm_tile,bench_weights_ls_wait_cycles,1
 tcm_tile,bench_workload_end_ns,1211.6
 tcm_tile,bench_workload_start_ns,858
-tcm_tile,cell_area_um2,2828.51
-tcm_tile,core_area_um2,9888.74
-tcm_tile,die_area_um2,10338.2
+tcm_tile,cell_area_um2,2880.21
+tcm_tile,core_area_um2,9895.74
+tcm_tile,die_area_um2,10345.3
 tcm_tile,excepted_endpoints,0
-tcm_tile,exceptions,2
-tcm_tile,hold_slack_ns,0.003914
+tcm_tile,exceptions,1
+tcm_tile,hold_slack_ns,2.3e-05
 tcm_tile,period_ns,1.111
-tcm_tile,power_mw,28.6742
-tcm_tile,setup_slack_ns,0.132357
-tcm_tile,synth_cells,15626
-tcm_tile,timed_endpoints,17340
-tcm_tile,wire_length_um,137016
+tcm_tile,power_mw,28.6735
+tcm_tile,setup_slack_ns,0.101
+tcm_tile,synth_cells,15582
+tcm_tile,timed_endpoints,21389
+tcm_tile,wire_length_um,131792
 tcm_top,bench_apb_reset_commits_applied,3
 tcm_top,bench_apb_reset_commits_cancelled,3
 tcm_top,bench_checked_elements,2400
