@@ -99,8 +99,13 @@ top k4 cts             probe     clock tree             -0.026    -1.322    -0.2
 top r14                758c554   global route, repair   +0.000    0.0       -0.120    0         n/r    n/r              top_route.rst
 top r14 route          758c554   detailed, 27 iter.     -0.107    -2.51     -0.059    0         0      95807 (65%)      top_route.rst
 top r14e ECO           260976d   ECO, routed again      -0.032    -0.110    -0.052    0         0      95842 (65%)      top_route.rst
-tile shift SDC         80c7e95   scan netlist, STA      n/r       n/r       n/r       n/r       n/r    n/r              shift_constraints.rst
-top shift SDC          80c7e95   scan netlist, STA      n/r       n/r       n/r       n/r       n/r    n/r              shift_constraints.rst
+tile shift SDC         9f7db0f   scan netlist, STA      n/r       n/r       n/r       n/r       n/r    n/r              shift_constraints.rst
+top shift SDC          9f7db0f   scan netlist, STA      n/r       n/r       n/r       n/r       n/r    n/r              shift_constraints.rst
+tile r15               4a009d5   final, whole sign-off  +0.101    0.0       +0.000    n/r       0      n/r              top_route.rst
+top r15                4a009d5   global route, repair   +0.001    0.0       -0.122    0         n/r    n/r              top_route.rst
+top r15 route          4a009d5   detailed, 23 iter.     -0.091    -2.91     -0.075    0         0      n/r              top_route.rst
+top r15e ECO           4a009d5   ECO, routed again      -0.076    -0.23     -0.072    0         0      95903 (66%)      top_route.rst
+top r15e sign-off      4a009d5   whole signoff run      -0.097    -0.797    -0.060    0         0      n/r              top_route.rst
 =====================  ========  =====================  ========  ========  ========  ========  =====  ===============  ======================
 
 2 History
@@ -111,14 +116,13 @@ The state of both levels after each run of record, oldest first, is kept in `Run
 3 Pictures
 ==========
 
-Each picture is named by its run. runs/tcm_top_r12_floorplan.png is a generated file, committed with its generator.
-It was drawn from run r12's final database by the command below, through flow/tcm_top/floorplan_shapes.py
+Each picture is named by its run. runs/tcm_top_r15_floorplan.png is a generated file, committed with its generator.
+It was drawn from run r15e's final database by the command below, through flow/tcm_top/floorplan_shapes.py
 (OpenROAD) and flow/tcm_top/floorplan_picture.py (KLayout).
 
 .. code-block:: text
 
-   make top-floorplan-picture TOP_FLOORPLAN_DB=build/tcm_top_r12/7_final.odb \
-        TOP_FLOORPLAN_PNG=runs/tcm_top_r12_floorplan.png
+   make top-floorplan-picture TOP_FLOORPLAN_PNG=runs/tcm_top_r15_floorplan.png
 
 Each standard cell is drawn as a filled box by what it is. A cell whose name holds ``station`` or ``scan_head`` is
 a station, a cell that drives a clock net belongs to the clock tree, and a cell named ``u_return.g_landing*``

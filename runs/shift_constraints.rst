@@ -15,7 +15,7 @@ flip-flop has no clock, and no such check existed.
 2 Fix
 =====
 
-Commit 80c7e95 leaves the SE pins free in the shift mode of both levels, as the test enables already were.
+Commit 9f7db0f leaves the SE pins free in the shift mode of both levels, as the test enables already were.
 ``scan_enable`` keeps the scan ports' budget: 40% of the shift period outside at the top, against ``clk`` and, with
 ``-add_delay``, against ``apb_pclk`` for chain 39, and the tile's 60% at the tile. At the top, the launch of
 ``scan_enable`` against one clock into the other clock's flip-flops is a false path. Without it, the crossing's
@@ -34,7 +34,7 @@ flow/tcm_top/place.tcl, without chains. Both were timed in OpenROAD with the flo
 tile's abstract views of its floorplan stage at the top, ideal clocks and no wire parasitics, so the slacks below
 are estimates.
 
-The table below compares the commit before (8552bc1) with 80c7e95.
+The table below compares the commit before (8552bc1) with 9f7db0f.
 
 =================================  ===================  ===================  ===================  ===================
 Figure                             Tile, before         Tile, after          Top, before          Top, after

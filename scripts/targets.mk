@@ -179,3 +179,30 @@ unit-cells: top-views
 	  done; \
 	done
 	$(PYTHON) $(TARGETS_DIR)/unit_cells.py $(UNIT_WORK) --table $(UNIT_TABLE)
+
+# ============================================================================
+# Shift exceptions
+# ============================================================================
+
+# Whether the shift mode's two scan_enable false paths remove paths, on the
+# netlist of a sign-off run's --out folder (scripts/check_shift_exceptions.tcl).
+SHIFT_SIGNOFF_TOP ?= build/signoff/tcm_top
+SHIFT_WORK        := $(ROOT)/build/targets/shift_exceptions
+SHIFT_RUN = cd $(ROOT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SHIFT_NETLIST=$(SHIFT_SIGNOFF_TOP)/layout/final.v \
+              SHIFT_TILE_LIB=$(ROOT)/build/tcm_tile/views/tcm_tile_slow.lib SHIFT_WORK=$(SHIFT_WORK) SHIFT_WITHOUT=$(1) \
+              $(STA) -no_init -no_splash -threads 4 -exit $(TARGETS_DIR)/check_shift_exceptions.tcl
+
+.PHONY: check-shift-exceptions
+check-shift-exceptions:
+	@mkdir -p $(SHIFT_WORK)
+	$(call SHIFT_RUN,0) > $(SHIFT_WORK)/with.log 2>&1 || { tail -3 $(SHIFT_WORK)/with.log; exit 1; }
+	$(call SHIFT_RUN,1) > $(SHIFT_WORK)/without.log 2>&1 || { tail -3 $(SHIFT_WORK)/without.log; exit 1; }
+	@failed=0; \
+	for pair in "clk apb_pclk" "apb_pclk clk"; do \
+	  with=$$(grep "^COUNT $$pair " $(SHIFT_WORK)/with.log | awk '{print $$4}'); \
+	  without=$$(grep "^COUNT $$pair " $(SHIFT_WORK)/without.log | awk '{print $$4}'); \
+	  if [ -n "$$with" ] && [ -n "$$without" ] && [ "$$with" -eq 0 ] && [ "$$without" -gt 0 ]; then r=PASS; else r=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "$$r  false path $$pair through scan_enable: $${with:-none} SE endpoints with it, $${without:-none} without it"; \
+	done; \
+	echo "shift exceptions: $$failed of 2 failed"; \
+	[ $$failed -eq 0 ]
