@@ -7,9 +7,9 @@ slave, and takes its hash and arbiter weights over a 100 MHz APB port. The bank 
 and placed eight times as four mirrored pairs beside a central spine. The top level `tcm_top` holds the address
 generation, sorter, spine stations, landing FIFOs, eight `fakeregfile_32x46` lane buffers and the retire ring.
 
-![routed top of run r14e](runs/tcm_top_r14_floorplan.png)
+![routed top of run r15e](runs/tcm_top_r15_floorplan.png)
 
-The picture is the routed top of run r14e (260976d), drawn from its final database by `make top-floorplan-picture`.
+The picture is the routed top of run r15e (4a009d5), drawn from its final database by `make top-floorplan-picture`.
 The tiles are hardened macros at this level, so only their outlines are drawn. The PNG is a generated file and is
 committed with its generator (runs/index.rst section 3).
 
@@ -24,57 +24,68 @@ measured figure. The run named in a row is described in the record given with it
 
 | Target | Specification | Measured | Commit | Run | State |
 |---|---|---|---|---|---|
-| Top outline | about three times as tall as wide, die area at most 150,000 um² | 231.12 x 639.09 um at placement s2w; 148,206 um² in runs/signoff.csv | 21bca5a; fcdfe53 | s2w (runs/top_place.rst section 6); r10 | met |
-| Tile outline | die area at most 10,400 um² | 78.46 x 131.76 um (doc/plan.rst section 7.1); 10,338.2 um² in runs/signoff.csv | b55aa15 | f1 (runs/tile_signoff.rst) | met |
+| Top outline | about three times as tall as wide, die area at most 150,000 um² | 231.23 x 641.25 um at floorplan; 148,275 um² in runs/signoff.csv | 4a009d5 | r15e | met |
+| Tile outline | die area at most 10,400 um² | 10,345.3 um² in runs/signoff.csv (doc/plan.rst section 7.1) | 4a009d5 | r15 | met |
 | Pin sides | core ports south, AXI4 north, APB west near the south-west corner | `make top-check` 7 of 7 (tile orientations, channels, keep-out, pin sides, regions, routing layers, scan chains) | 52539d4 | placement with r8's tiles (runs/top_route.rst section 16) | met |
 | Keep-out | 30 um square on the spine, one third up, no placement and no M1 to M7 | 30 um square, 0.087 um north of the die's third; its placement and M1 to M7 blockage in `make top-check` | 395e030; 52539d4 | r12 (runs/top_route.rst section 20); placement of section 16 | met |
 | Clocks, uncertainty and port delays | clk 1.111 ns, APB and shift 10 ns, 35 ps setup and 8 ps hold uncertainty; core ports 400 ps, AXI4 600 ps, APB 4 ns | sign-off's sdc, constrained and exceptions checks pass | fcdfe53 | r10 (runs/top_route.rst section 19) | met |
-| Top setup and hold, every mode and corner | no negative slack | setup -31.0 ps at SS (13 endpoints, -0.157 ns), shift setup met; hold -54.8 / -54.5 / -51.6 ps at SS / TT / FF on the AXI inputs | 260976d | r14e, whole `signoff run --record` (runs/top_route.rst section 22) | open |
-| Tile setup and hold, every mode and corner | no negative slack | setup +0.132 ns, hold +0.004 ns | 1adced4 | f1 (runs/tile_signoff.rst) | met |
-| Flat timing across both levels | closes in every mode | func slow setup -70.0 ps, hold -22.0 ps; func fast hold -30.9 ps; shift met in setup, hold as func; tile-edge paths: setup +30.1 ps, hold -1.7 ps at fast | 260976d | r14e (`make flat-timing`, runs/top_route.rst section 22) | open |
-| Port registers about their mean clock arrival | within 5% of the period (55.6 ps) | 0.068 / 0.091 / 0.103 ns at SS / TT / FF (57 of 2,161 over); own check: spread 114.0 ps at the clk port registers and 92.4 ps at the tile clock pins | 260976d | r14e (runs/top_route.rst section 22) | open |
-| Clock slew | at most 60 ps | passes | 260976d | r14e | met |
-| Slew, capacitance and fanout | sign-off's limits | 8 pins over 320 ps, worst 0.343 ns; capacitance passes | 260976d | r14e (signoff/pending) | open |
-| Modes and scan | functional and scan shift, full scan, clock gating | scan shift 41 of 41 (top) and 5 of 5 (tile) on the final netlists; all 45,252 scan flip-flops on a chain | 395e030; fcdfe53 | r12; r10 (runs/top_route.rst sections 19, 20) | met |
+| Top setup and hold, every mode and corner | no negative slack | setup -96.9 ps at SS (58 endpoints, -0.797 ns) on the `scan_in` port wires; shift setup -2.4 ps on the crossing into `core_read_data`; hold -59.6 / -50.6 / -60.3 ps at SS / TT / FF on inputs into late-clocked registers | 4a009d5 | r15e, whole `signoff run --record` (runs/top_route.rst section 23) | open |
+| Tile setup and hold, every mode and corner | no negative slack | setup +0.101 ns, hold +0.000023 ns; shift times `scan_enable` into all 4,049 SE pins (+3.42 ns) | 4a009d5 | r15, whole `signoff run --record` (runs/top_route.rst section 23) | met |
+| Flat timing across both levels | closes in every mode | func slow setup -120.6 ps, hold -29.4 ps; func fast hold -45.9 ps; shift slow setup -2.4 ps; tile-edge paths: setup +109.8 ps, hold -0.4 ps at fast | 4a009d5 | r15e (`make flat-timing`, runs/top_route.rst section 23) | open |
+| Port registers about their mean clock arrival | within 5% of the period (55.6 ps) | 0.116 / 0.131 / 0.140 ns at SS / TT / FF (224 / 14 / 14 of 2,162 over); own check: spread 186.1 ps at the clk port registers and 92.3 ps at the tile clock pins | 4a009d5 | r15e (runs/top_route.rst section 23, `check-targets-top`) | open |
+| Clock slew | at most 60 ps | 55.1 ps at TT | 4a009d5 | r15e | met |
+| Slew, capacitance and fanout | sign-off's limits | 11 pins over 320 ps, worst 0.420 ns; capacitance passes | 4a009d5 | r15e (signoff/pending) | open |
+| Modes and scan | functional and scan shift, full scan, clock gating | scan shift 41 of 41 on r15e's final netlists; 45,249 scan flip-flops on a chain (the reset synchronizers, data synchronizers' first stages and four APB-side flops with an asynchronous clear stay off, doc/plan.rst section 8.3); shift sign-off times `scan_enable` into every SE pin | 4a009d5 | r15e (`make check-scan-top`) | met |
 | Tile utilization | 54% | 54.0% at floorplan, 54.57% placed | 7bd2ae2; 3d4243a | `check-targets-tile`; p11 (runs/tile_route.rst) | met |
-| Channels between tiles | at most 12 um | 10.80 um widest | 395e030 | r12 (`check-targets-top`) | met |
+| Channels between tiles | at most 12 um | 10.80 um widest | 4a009d5 | r15e (`check-targets-top`) | met |
 | Layers | tiles M1 to M5; top M1 to M7 with M6 and M7 over the tiles; M8 and M9 for power | routing layers in `make top-check` 7 of 7; no signal routing on M8 and M9 | 52539d4; 182bad3 | placement of section 16; r10 (runs/top_route.rst section 19) | met |
-| SLVT share | at most 32% at each level | tile 5.3%, top 9.6% | 395e030 | r12 (`check-targets-tile`, `check-targets-top`) | met |
-| Static IR drop | 3% per rail, shared as 1% tile and 2% top | tile 0.32%, top 1.65%, both levels 1.97% | 395e030 | r12 (runs/top_route.rst section 20) | met |
-| Gather latency | at most 16 cycles, the same to every bank | 14 cycles, spread 0, on the RTL and on the routed netlists (zero delay) | 395e030 | r12 (`make bench-gate`, runs/bench_gate.rst) | met |
-| Sustained rate, turbo interleaver stream | at least 0.6 gathers per cycle | 0.955 on the RTL and on the routed netlists | 395e030 | r12 (runs/bench_gate.rst) | met |
+| SLVT share | at most 32% at each level | tile 5.3% (r12), top 9.1% (r15e) | 395e030; 4a009d5 | `check-targets-tile`, `check-targets-top` | met |
+| Static IR drop | 3% per rail, shared as 1% tile and 2% top | tile 0.29%, top 1.65%, both levels 1.94% | 4a009d5 | r15, r15e (`check-targets-top` from sign-off's ir check) | met |
+| Gather latency | at most 16 cycles, the same to every bank | 14 cycles, spread 0, on the RTL and on the routed netlists (zero delay) | 4a009d5 | r15e (`make bench-gate`) | met |
+| Sustained rate, turbo interleaver stream | at least 0.6 gathers per cycle | 0.955 on the RTL and on the routed netlists | 4a009d5 | r15e (`make bench-gate`) | met |
 | Peak rate | one gather per cycle | 1 in runs/signoff.csv; peak run on the routed netlists 1.000 | fcdfe53; 395e030 | r10; r12 (runs/bench_gate.rst section 5) | met |
 | Request-queue depth | 32 planned, 16 to 48 accepted | 48 chosen; tile 10,791 / 13,093 / 15,626 cells synthesized at 16 / 32 / 48; model rate 0.958 at each depth | b4c92c0 (model) | runs/tile_place_depth32.rst, `python3 model/tcm_ref.py rates` | met |
-| Tile cells | about 20,000 estimated (plan about 16,000), at most 32,000 | 15,626 synthesized | b55aa15 | f1 (runs/signoff.csv) | met |
-| Top cells | about 16,000 estimated (plan about 48,000), at most 96,000 | 47,939 synthesized; 70,829 on the final database | b4c92c0; 395e030 | r10 (`make top-synth`); r12 (`check-targets-top`) | within the limit |
+| Tile cells | about 20,000 estimated (plan about 16,000), at most 32,000 | 15,582 synthesized | 4a009d5 | r15 (runs/signoff.csv) | met |
+| Top cells | about 16,000 estimated (plan about 48,000), at most 96,000 | 48,291 synthesized; 71,511 on the final database (fill, decap and taps excluded) | 4a009d5 | r15e (runs/signoff.csv, `check-targets-top`) | within the limit |
 | Tile I/O budgets | hold in every placed position and orientation | setup held at all eight positions (least 181.9 ps); the return channels miss hold by up to 2.3 ps in rows 0 and 1 (estimates, ideal clocks) | 5e4b2c3 | s2l (doc/tile_budgets.rst section 3) | open, estimate |
 | Bus plan cross-sections | below 70% of the free tracks (plan) | every cross-section below 70% | 395e030 | r12 (`bus-plan`) | met |
-| DRC and LVS | clean | tile pass; top drc 3 of 3 items on 312 windows, lvs 7 of 7, detailed route with no violation | 395e030 | r12 (runs/top_route.rst section 20) | met |
-| Gate-level bench | sign-off's gatesim | tile 22 of 22; top 22 of 22 on the final netlists | 1adced4; fcdfe53 | f1; r10 (runs/top_route.rst section 19) | met |
-| Coverage and mutants | lines and branches 90%; mutants 85% of all and 70% of control | top: coverage 3 of 3 items, mutants 30 of 30 and 18 of 20; tile: 100% and 100%, mutants 29 of 30 and 20 of 20 | b4c92c0; 1adced4 | RTL (`signoff run --only coverage,mutants`) | met |
-| Four-state control outputs after reset | none unknown | tile 4 of 4, top 15 of 15 | 395e030 | r12 (`check-xprop-*`) | met |
+| DRC and LVS | clean | tile pass; top drc 3 of 3, lvs 7 of 7, routing 6 of 6, detailed route with no violation | 4a009d5 | r15e (runs/top_route.rst section 23) | met |
+| Gate-level bench | sign-off's gatesim | tile 22 of 22; top 22 of 22 on the synthesized and final netlists | 4a009d5 | r15, r15e | met |
+| Coverage and mutants | lines and branches 90%; mutants 85% of all and 70% of control | top: lines 99.8%, branches 99.7%, mutants 29 of 30 and 18 of 20; tile: passes | 4a009d5 | r15e, r15 whole runs | met |
+| Four-state control outputs after reset | none unknown | top 15 of 15 (r15e); tile 4 of 4 (r12) | 4a009d5; 395e030 | `check-xprop-top`, `check-xprop-tile` | met |
 | Protocol models | no error | no error found | 3a1a738 | `make model` (doc/models.rst) | met |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS (28 passed, recorded); top SIGNOFF OPEN with 26 passed (open slack, clocks, electrical; routing, drc, lvs and ir pass; the record check wrote 41 figures to runs/signoff.csv without comparing) | 260976d | r14e (runs/top_route.rst section 22); no `make signoff` from a clean checkout of this flow | open |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS (28 passed, recorded); top SIGNOFF FAIL with 24 passed: slack, clocks, electrical and constrained open, exceptions failed on the shift mode's two `scan_enable` false paths, since listed as a tool row with `make check-shift-exceptions` in its place; routing, drc, lvs, ir and crossings pass | 4a009d5 | r15 and r15e (runs/top_route.rst section 23); no `make signoff` from a clean checkout of this flow | open |
 
 ## 2 Closed and open
 
-The tile is signed off. Its whole `signoff run` ends in SIGNOFF PASS on the database of run f1 (1adced4), in r12's
-clean build and again in r14e's recorded run (runs/signoff.csv). On the top, r14e (260976d) closes routing, drc,
-lvs, static IR drop, capacitance, clock slew, scan shift and the bench on the routed netlists.
+The tile is signed off: its whole `signoff run` ends in SIGNOFF PASS on run r15's database (4a009d5), recorded in
+runs/signoff.csv. On the top, r15e (4a009d5) closes routing, drc, lvs, static IR drop, capacitance, clock slew,
+crossings, scan shift and the bench on the routed netlists.
+
+Both levels were laid out again in r15 for two RTL repairs and two shift-mode constraint changes
+(runs/reset_repairs.rst, runs/shift_constraints.rst): an APB read or COMMIT write met by a core reset now waits and
+is served again after release, the tiles clear their outgoing valid and credit bits one cycle before the rest of
+the tile, shift sign-off times `scan_enable` into every SE pin, and each shift SDC stops with an error if a scan
+flip-flop has no clock. The bench runs `apb_core_reset` and `tile_reset_test_mode` (both `test_mode` values) fail
+on the RTL before the repairs and pass after.
 
 These items of the top are open.
 
-- Setup at SS on the `scan_in` port wires to the last tile row's chain heads, -31.0 ps (signoff/pending
-  `tcm_top:slack`).
-- Hold at every corner on the AXI inputs into `u_axi_slave.write_mask[2]` (`tcm_top:slack`).
-- Port register skew at every corner (`tcm_top:clocks`), and the two spread lines of `check-targets-top`. The clock
-  distribution designed from the floorplan (doc/plan.rst section 8.5, review rows R18 to R25) is not built.
-- Slew on 8 pins left by the ECO's own route (`tcm_top:electrical`).
+- Setup at SS on the `scan_in` port wires to the last tile row's chain heads, -96.9 ps, and -2.4 ps in shift on the
+  crossing into `u_apb_regs.core_read_data` (signoff/pending `tcm_top:slack`).
+- Hold at every corner on inputs into registers clocked after the mean arrival (`tcm_top:slack`).
+- Port register skew at every corner (`tcm_top:clocks`). The clock distribution designed from the floorplan
+  (doc/plan.rst section 8.5, review rows R18 to R25) is not built.
+- Slew on 11 pins left by the ECO's own route (`tcm_top:electrical`).
+- The shift mode's two `scan_enable` false paths: sign-off's constrained check takes them for crossings without a
+  bound (`tcm_top:constrained:crossings/shift`), and its exceptions check reports that they match no path, which
+  `make check-shift-exceptions` contradicts on r15e's netlist (`tcm_top:exceptions:paths`, a tool row: the own
+  check stands in for sign-off's on this item).
 - Flat timing in both modes.
 - The ECO routes every net again along its kept guide rather than only the changed nets.
-- No `make signoff` from a clean checkout has been made of the flow of 260976d. The last one is r12's of 395e030.
+- No `make signoff` from a clean checkout has been made of this flow. The last one is r12's of 395e030.
 
-runs/top_route.rst section 22 lists what has not yet been tried on each item. The run-by-run history of both levels
+runs/top_route.rst section 24 lists what has not yet been tried on each item. The run-by-run history of both levels
 is in runs/history.rst.
 
 ## 3 Tools
@@ -89,7 +100,7 @@ The make targets are listed below.
 
 | Command | What it does |
 |---|---|
-| `make bench` | builds the testbench with Verilator and runs every run of tb/runs.txt |
+| `make bench` | builds the testbench with Verilator and runs every run of tb/runs.txt (14 runs) |
 | `make model` | runs both Murphi models (outside CI) |
 | `make tile-place`, `make top-place` | synthesis, floorplan, power grid and placement of a level |
 | `make top-cts top-route top-final` | the top's clock tree, routing, final database and stream; with `TOP_ECO=1` the final stage takes the timing ECO on the routed database (`top-eco`, `top-eco-route`) |
@@ -103,6 +114,8 @@ The make targets are listed below.
 | `make tile-budgets` | the tile's port budgets at every position in the top (doc/tile_budgets.rst) |
 | `make check-targets-tile`, `make check-targets-top` | the project's own target checks |
 | `make check-scan-tile`, `make check-xprop-top` | scan shift simulation and the four-state reset check |
+| `make check-shift-exceptions` | whether the shift mode's two `scan_enable` false paths remove paths, on a sign-off run's netlist (`SHIFT_SIGNOFF_TOP`, default build/signoff/tcm_top) |
+| `make flat-timing` | both levels' netlists flat in OpenSTA, from sign-off's folders (`FLAT_SIGNOFF_TCM_TOP`, `FLAT_SIGNOFF_TCM_TILE`) |
 | `make bench-gate` | the bench's workload and latency runs on the routed top and tile netlists, beside the same runs on the RTL (scripts/bench_gate.py) |
 | `make top-floorplan-picture` | the top's cells by unit, macros, keep-out and pins as a PNG; `TOP_FLOORPLAN_DB` (default build/tcm_top/7_final.odb) and `TOP_FLOORPLAN_PNG` choose the database and the picture |
 | `make top-picture`, `make top-zoom` | the whole die and a window of the routed top at full detail |
@@ -110,7 +123,8 @@ The make targets are listed below.
 
 CI runs `.ci/run`, which checks that the tools are installed and calls `make ci`. The test command is `make ci`:
 `signoff run --only lock,design,bench,coverage,mutants` on the top, `signoff run --only lock,design,bench` on the
-tile (tested where it stands in the top's bench), the tile's flow through placement with its placed-database gate
+tile (tested where it stands in the top's bench), `make bench` (every run of tb/runs.txt, three of them beyond sign-off's
+twelve-run bench list), the tile's flow through placement with its placed-database gate
 and floorplan check, the top's synthesis, and `signoff run --early` on both levels. The tile has no bench of its
 own. It is tested where it stands, because its function (queues, arbiter, return channel) is only meaningful with
 the sorter and return path around it, and every one of its eight copies is exercised by the top's runs.
