@@ -135,6 +135,10 @@ route), 52539d4 (the tile chain heads, from the rtl and equiv checks) and b4c92c
 r9's sign-off: -203.2 ps at SS into the lane buffers' write ports) changed the top's RTL. With b4c92c0 the bench
 passes 15 of 15 items, coverage 3 of 3 and mutants 2 of 2, with the same two surviving control mutants (102 and
 109).
+1ffacc8 changed the RTL of both levels, from two bench runs that failed on it (runs/reset_repairs.rst): the APB
+side of tcm_apb_regs now waits out a core reset and serves the access again, and the tiles clear their outgoing
+valid and credit bits one cycle earlier. On r15e's sign-off the bench passes 15 of 15 items, coverage 3 of 3 (lines
+99.8%, branches 99.7%) and mutants 2 of 2 (29 of 30 and 18 of 20).
 
 11 Earlier pictures
 ===================
