@@ -35,7 +35,7 @@ measured figure. The run named in a row is described in the record given with it
 | Port registers about their mean clock arrival | within 5% of the period (55.6 ps) | 0.116 / 0.131 / 0.140 ns at SS / TT / FF (224 / 14 / 14 of 2,162 over); own check: spread 186.1 ps at the clk port registers and 92.3 ps at the tile clock pins | 4a009d5 | r15e (runs/top_route.rst section 23, `check-targets-top`) | open |
 | Clock slew | at most 60 ps | 55.1 ps at TT | 4a009d5 | r15e | met |
 | Slew, capacitance and fanout | sign-off's limits | 11 pins over 320 ps, worst 0.420 ns; capacitance passes | 4a009d5 | r15e (signoff/pending) | open |
-| Modes and scan | functional and scan shift, full scan, clock gating | scan shift 41 of 41 on r15e's final netlists; 45,249 scan flip-flops on a chain (the reset synchronizers, data synchronizers' first stages and four APB-side flops with an asynchronous clear stay off, doc/plan.rst section 8.3); shift sign-off times `scan_enable` into every SE pin | 4a009d5 | r15e (`make check-scan-top`) | met |
+| Modes and scan | functional and scan shift, full scan, clock gating | scan shift 41 of 41 (top, r15e) and 5 of 5 (tile, r15) on the final netlists; 45,249 top and 4,049 tile scan flip-flops on a chain (the reset synchronizers, data synchronizers' first stages and four APB-side flops with an asynchronous clear stay off, doc/plan.rst section 8.3); shift sign-off times `scan_enable` into every SE pin | 4a009d5 | r15e (`make check-scan-top`), r15 (`make check-scan-tile`) | met |
 | Tile utilization | 54% | 54.0% at floorplan, 54.57% placed | 7bd2ae2; 3d4243a | `check-targets-tile`; p11 (runs/tile_route.rst) | met |
 | Channels between tiles | at most 12 um | 10.80 um widest | 4a009d5 | r15e (`check-targets-top`) | met |
 | Layers | tiles M1 to M5; top M1 to M7 with M6 and M7 over the tiles; M8 and M9 for power | routing layers in `make top-check` 7 of 7; no signal routing on M8 and M9 | 52539d4; 182bad3 | placement of section 16; r10 (runs/top_route.rst section 19) | met |
