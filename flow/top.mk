@@ -76,7 +76,7 @@ endef
 # Stages
 # ============================================================================
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-global top-place top-picture top-floorplan-picture top-check top-cts top-groute top-route top-eco top-eco-route top-final top-zoom top-pdn-drc top-ir-probe
+.PHONY: top-views top-synth top-floorplan top-pdn top-global top-place top-picture top-floorplan-picture top-check top-cts top-groute top-route top-eco top-eco-route top-trim top-trim-repair top-trim-route top-final top-zoom top-pdn-drc top-ir-probe
 
 # One session per corner, each from the tile's SDC without its driving cell.
 TOP_VIEW_RUN = TILE_DB=$(TOP_TILE_DB) TILE_SDC=$(ROOT)/flow/tcm_tile/tcm_tile.sdc \
@@ -192,6 +192,28 @@ top-eco-route: top-eco
 	  $(subst -threads $(TOP_THREADS),-threads $(TOP_ROUTE_THREADS),$(TOP_OPENROAD)) \
 	    -log $(TOP_BUILD)/logs/6_eco_route.log $(TOP_FLOW)/eco_route.tcl >/dev/null)
 
+# Targeted repairs of the ECO's routed database (trim.tcl): clock feeds of
+# the port registers and of the long clock nets, the upper tile rows' chain
+# heads, delay cells on setup paths, then design, setup and hold repair on
+# parasitics with the kit's via resistances (trim_repair.tcl, a session of
+# its own). Only the changed nets are routed again (trim_route.tcl).
+top-trim: top-eco-route
+	$(call top_stage,trim,$(TOP_STAMP)/eco_route $(TOP_SETUP) $(TOP_FLOW)/trim.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/flow_timing.tcl,\
+	  $(TOP_BUILD)/6_trim_edit.odb,\
+	  $(TOP_ECO_OPENROAD) -log $(TOP_BUILD)/logs/6_trim.log $(TOP_FLOW)/trim.tcl >/dev/null)
+
+top-trim-repair: top-trim
+	$(call top_stage,trim_repair,$(TOP_STAMP)/trim $(TOP_SETUP) $(TOP_FLOW)/trim_repair.tcl $(TOP_FLOW)/flow_timing.tcl,\
+	  $(TOP_BUILD)/6_trim_groute.odb,\
+	  $(TOP_ECO_OPENROAD) -log $(TOP_BUILD)/logs/6_trim_repair.log $(TOP_FLOW)/trim_repair.tcl >/dev/null)
+
+top-trim-route: top-trim-repair
+	$(call top_stage,trim_route,$(TOP_STAMP)/trim_repair $(TOP_SETUP) $(TOP_FLOW)/trim_route.tcl $(TOP_FLOW)/flow_timing.tcl,\
+	  $(TOP_BUILD)/6_trim.odb,\
+	  export TOP_ROUTE_KEEP_DRC=$(TOP_ROUTE_KEEP_DRC) && \
+	  $(subst -threads $(TOP_THREADS),-threads $(TOP_ROUTE_THREADS),$(TOP_OPENROAD)) \
+	    -log $(TOP_BUILD)/logs/6_trim_route.log $(TOP_FLOW)/trim_route.tcl >/dev/null)
+
 # ============================================================================
 # Final database, stream and picture
 # ============================================================================
@@ -260,12 +282,15 @@ top-ir-probe: top-pdn
 	  $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/ir_probe.tcl 2>&1 | tee $(TOP_BUILD)/logs/ir_probe.log | grep FLW-064; \
 	  test $${PIPESTATUS[0]} -eq 0
 
-# The final stage takes the ECO's route, or with TOP_ECO=0 the route.
-TOP_ECO ?= 1
-TOP_FINAL_FROM = $(if $(filter 1,$(TOP_ECO)),eco_route,route)
-TOP_FINAL_DB   = $(if $(filter 1,$(TOP_ECO)),6_eco,6_route)
+# The final stage takes the trim's route; with TOP_TRIM=0 the ECO's route,
+# and with TOP_ECO=0 the route.
+TOP_ECO  ?= 1
+TOP_TRIM ?= 1
+TOP_LAST_STAGE = $(if $(filter 1,$(TOP_ECO)),$(if $(filter 1,$(TOP_TRIM)),trim_route,eco_route),route)
+TOP_FINAL_FROM = $(TOP_LAST_STAGE)
+TOP_FINAL_DB   = $(if $(filter trim_route,$(TOP_LAST_STAGE)),6_trim,$(if $(filter eco_route,$(TOP_LAST_STAGE)),6_eco,6_route))
 
-top-final: $(if $(filter 1,$(TOP_ECO)),top-eco-route,top-route)
+top-final: top-$(subst _,-,$(TOP_LAST_STAGE))
 	@test -f $(TILE_OUT)/7_final.gds || { echo "top final: no routed tile stream in $(TILE_OUT)"; exit 1; }
 	$(call top_stage,final,$(TOP_STAMP)/$(TOP_FINAL_FROM) $(TOP_SETUP) $(TOP_FLOW)/final.tcl $(TOP_FLOW)/flow_timing.tcl \
 	  $(ROOT)/flow/tcm_tile/picture.py $(TILE_OUT)/7_final.gds,\
