@@ -76,7 +76,7 @@ endef
 # Stages
 # ============================================================================
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-global top-place top-picture top-floorplan-picture top-check top-cts top-groute top-route top-eco top-eco-route top-trim top-trim-repair top-trim-route top-final top-zoom top-pdn-drc top-ir-probe
+.PHONY: top-views top-synth top-floorplan top-pdn top-global top-place top-picture top-floorplan-picture top-check top-cts top-groute top-route top-eco top-eco-route top-trim top-trim-repair top-final top-zoom top-pdn-drc top-ir-probe
 
 # One session per corner, each from the tile's SDC without its driving cell.
 TOP_VIEW_RUN = TILE_DB=$(TOP_TILE_DB) TILE_SDC=$(ROOT)/flow/tcm_tile/tcm_tile.sdc \
@@ -195,8 +195,9 @@ top-eco-route: top-eco
 # Targeted repairs of the ECO's routed database (trim.tcl): clock feeds of
 # the port registers and of the long clock nets, the upper tile rows' chain
 # heads, delay cells on setup paths, then design, setup and hold repair on
-# parasitics with the kit's via resistances (trim_repair.tcl, a session of
-# its own). Only the changed nets are routed again (trim_route.tcl).
+# parasitics with the kit's via resistances, and a detailed route of only
+# the changed nets (trim_repair.tcl, a session of its own, at the route's
+# thread count).
 top-trim: top-eco-route
 	$(call top_stage,trim,$(TOP_STAMP)/eco_route $(TOP_SETUP) $(TOP_FLOW)/trim.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/flow_timing.tcl,\
 	  $(TOP_BUILD)/6_trim_edit.odb,\
@@ -204,15 +205,10 @@ top-trim: top-eco-route
 
 top-trim-repair: top-trim
 	$(call top_stage,trim_repair,$(TOP_STAMP)/trim $(TOP_SETUP) $(TOP_FLOW)/trim_repair.tcl $(TOP_FLOW)/flow_timing.tcl,\
-	  $(TOP_BUILD)/6_trim_groute.odb,\
-	  $(TOP_ECO_OPENROAD) -log $(TOP_BUILD)/logs/6_trim_repair.log $(TOP_FLOW)/trim_repair.tcl >/dev/null)
-
-top-trim-route: top-trim-repair
-	$(call top_stage,trim_route,$(TOP_STAMP)/trim_repair $(TOP_SETUP) $(TOP_FLOW)/trim_route.tcl $(TOP_FLOW)/flow_timing.tcl,\
 	  $(TOP_BUILD)/6_trim.odb,\
 	  export TOP_ROUTE_KEEP_DRC=$(TOP_ROUTE_KEEP_DRC) && \
 	  $(subst -threads $(TOP_THREADS),-threads $(TOP_ROUTE_THREADS),$(TOP_OPENROAD)) \
-	    -log $(TOP_BUILD)/logs/6_trim_route.log $(TOP_FLOW)/trim_route.tcl >/dev/null)
+	    -log $(TOP_BUILD)/logs/6_trim_repair.log $(TOP_FLOW)/trim_repair.tcl >/dev/null)
 
 # ============================================================================
 # Final database, stream and picture
@@ -286,9 +282,9 @@ top-ir-probe: top-pdn
 # and with TOP_ECO=0 the route.
 TOP_ECO  ?= 1
 TOP_TRIM ?= 1
-TOP_LAST_STAGE = $(if $(filter 1,$(TOP_ECO)),$(if $(filter 1,$(TOP_TRIM)),trim_route,eco_route),route)
+TOP_LAST_STAGE = $(if $(filter 1,$(TOP_ECO)),$(if $(filter 1,$(TOP_TRIM)),trim_repair,eco_route),route)
 TOP_FINAL_FROM = $(TOP_LAST_STAGE)
-TOP_FINAL_DB   = $(if $(filter trim_route,$(TOP_LAST_STAGE)),6_trim,$(if $(filter eco_route,$(TOP_LAST_STAGE)),6_eco,6_route))
+TOP_FINAL_DB   = $(if $(filter trim_repair,$(TOP_LAST_STAGE)),6_trim,$(if $(filter eco_route,$(TOP_LAST_STAGE)),6_eco,6_route))
 
 top-final: top-$(subst _,-,$(TOP_LAST_STAGE))
 	@test -f $(TILE_OUT)/7_final.gds || { echo "top final: no routed tile stream in $(TILE_OUT)"; exit 1; }

@@ -1,10 +1,10 @@
 # ----------------------------------------------------------------------------
-# trim_repair.tcl : design, setup and hold repair after trim.tcl's edits
+# trim_repair.tcl : repair and route of the top after trim.tcl's edits
 # ----------------------------------------------------------------------------
 # Reads the edited database, times the routed nets on their extracted
 # parasitics (the kit's via resistances are in the database's technology,
 # set by trim.tcl) and the nets that trim.tcl changed on the placement
-# estimate, repairs, and routes the repaired nets globally.
+# estimate, repairs, and routes the changed nets, keeping every other wire.
 set ::clock_tree_built 1
 set input_db 6_trim_edit.odb
 source $::env(TOP_FLOW)/setup.tcl
@@ -125,3 +125,36 @@ dict for {name pins} $after {
 utl::info FLW 606 "$changed nets new or changed, wires removed from $removed of them."
 global_route -end_incremental -congestion_report_file $build/reports/6_trim_repair_congestion.rpt
 write_db $build/6_trim_groute.odb
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+# In the same session as the incremental global route: only the nets
+# without wires are routed, and the router keeps every other net's wires.
+# Read back from the database in a session of its own, the guides stopped
+# the router with a segmentation fault (run r16, runs/top_route.rst).
+route_detail 6_trim
+
+# ============================================================================
+# Check on the routed wires
+# ============================================================================
+
+extract_corners 6_trim
+set report $build/reports/6_trim.rpt
+report_worst_slack -max -digits 1                                      >  $report
+report_tns -digits 1                                                   >> $report
+report_worst_slack -min -digits 1                                      >> $report
+report_tns -min -digits 1                                              >> $report
+report_checks -path_delay max -group_path_count 5 -corner slow -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -corner fast -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -corner slow -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -violators               >> $report
+
+utl::info FLW 580 [format "Routed trim, extracted: setup %.1f ps (TNS %.2f ns, %d endpoints), hold %.1f ps at SS and %.1f ps at FF (%d endpoints)." \
+  [worst_slack -max -corner slow] [expr {[total_negative_slack -max -corner slow] / 1000.0}] \
+  [sta::endpoint_violation_count max] [worst_slack -min -corner slow] [worst_slack -min -corner fast] \
+  [sta::endpoint_violation_count min]]
+utl::info FLW 586 [format "Routed trim, extracted: %d pins over their slew limit (worst slack %.1f ps), %d over their capacitance limit (worst slack %.2f fF)." \
+  [sta::max_slew_violation_count] [sta::max_slew_check_slack] \
+  [sta::max_capacitance_violation_count] [sta::max_capacitance_check_slack]]
