@@ -4,10 +4,10 @@
 # The ECO (eco.tcl, eco_route.tcl) repairs on the route's parasitics and then
 # routes every net again, so its outcome moves with the router. This stage
 # starts from that routed database, times it on parasitics extracted with
-# the via resistances of the kit's setRC.tcl (the extraction alone leaves
-# the cut layers at 0 ohm), mends the structures that the misses of run r15e
-# came from (runs/top_route.rst section 25), and routes only the nets that
-# it changed. Every other wire stays as it is.
+# the via resistances of the kit's setRC.tcl (extract.tcl), and mends the
+# structures that the misses of run r15e came from (runs/top_route.rst
+# section 25). trim_repair.tcl then repairs and routes only the nets that
+# changed; every other wire stays as it is.
 set ::clock_tree_built 1
 set input_db 6_eco.odb
 source $::env(TOP_FLOW)/setup.tcl
@@ -39,13 +39,8 @@ namespace eval trim {
 # Parasitics
 # ============================================================================
 
-# The kit's via resistances (platforms/asap7/setRC.tcl, in ohms), which the
-# extraction takes from the technology's cut layers.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-estimate_parasitics -placement
-extract_corners 6_trim_in
+source $::env(TOP_FLOW)/trim_parasitics.tcl
+trim::read_parasitics 6_eco.odb 6_trim_in
 
 proc trim::summary {label} {
   utl::info FLW 590 [format "%s: setup %.1f ps (TNS %.2f ns, %d endpoints), hold %.1f ps at SS and %.1f ps at FF (%d endpoints)." \

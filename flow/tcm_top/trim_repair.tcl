@@ -2,8 +2,8 @@
 # trim_repair.tcl : repair and route of the top after trim.tcl's edits
 # ----------------------------------------------------------------------------
 # Reads the edited database, times the routed nets on their extracted
-# parasitics (the kit's via resistances are in the database's technology,
-# set by trim.tcl) and the nets that trim.tcl changed on the placement
+# parasitics (extract.tcl, with the kit's via resistances) and the nets
+# that trim.tcl changed on the placement
 # estimate, repairs, and routes the changed nets, keeping every other wire.
 set ::clock_tree_built 1
 set input_db 6_trim_edit.odb
@@ -29,9 +29,9 @@ proc trim_summary {label} {
 
 # The placement estimate first, as the source for the nets without wires
 # and for those that the repairs change; the routed nets then take their
-# extracted parasitics.
-estimate_parasitics -placement
-extract_corners 6_trim_edit
+# parasitics from extract.tcl, in a session of its own.
+source $::env(TOP_FLOW)/trim_parasitics.tcl
+trim::read_parasitics 6_trim_edit.odb 6_trim_edit
 trim_summary "Edited, extracted"
 
 proc net_pins {} {
