@@ -106,6 +106,8 @@ top r15                4a009d5   global route, repair   +0.001    0.0       -0.1
 top r15 route          4a009d5   detailed, 23 iter.     -0.091    -2.91     -0.075    0         0      n/r              top_route.rst
 top r15e ECO           4a009d5   ECO, routed again      -0.076    -0.23     -0.072    0         0      95903 (66%)      top_route.rst
 top r15e sign-off      4a009d5   whole signoff run      -0.097    -0.797    -0.060    0         0      n/r              top_route.rst
+top r16 trim           4a542dc   trim, routed again     -0.006    -0.01     -0.061    0         0      n/r              top_route.rst
+top r16 sign-off       4a542dc   whole signoff run      -0.006    -0.029    -0.052    0         0      n/r              top_route.rst
 =====================  ========  =====================  ========  ========  ========  ========  =====  ===============  ======================
 
 2 History
@@ -116,13 +118,13 @@ The state of both levels after each run of record, oldest first, is kept in `Run
 3 Pictures
 ==========
 
-Each picture is named by its run. runs/tcm_top_r15_floorplan.png is a generated file, committed with its generator.
-It was drawn from run r15e's final database by the command below, through flow/tcm_top/floorplan_shapes.py
+Each picture is named by its run. runs/tcm_top_r16_floorplan.png (and r15's before it) is a generated file,
+committed with its generator. It was drawn from run r16's final database by the command below, through flow/tcm_top/floorplan_shapes.py
 (OpenROAD) and flow/tcm_top/floorplan_picture.py (KLayout).
 
 .. code-block:: text
 
-   make top-floorplan-picture TOP_FLOORPLAN_PNG=runs/tcm_top_r15_floorplan.png
+   make top-floorplan-picture TOP_FLOORPLAN_PNG=runs/tcm_top_r16_floorplan.png
 
 Each standard cell is drawn as a filled box by what it is. A cell whose name holds ``station`` or ``scan_head`` is
 a station, a cell that drives a clock net belongs to the clock tree, and a cell named ``u_return.g_landing*``
