@@ -32,8 +32,8 @@ measured figure. The run named in a row is described in the record given with it
 | Top setup and hold, every mode and corner | no negative slack | setup -6.1 ps at SS in func (7 endpoints, -0.029 ns), met in shift; hold -49.2 / -51.2 / -52.5 ps at SS / TT / FF in both modes (23 / 164 / 322 endpoints), on AXI inputs into the north band's gated registers | 4a542dc | r16, whole `signoff run --record` (runs/top_route.rst section 25) | open |
 | Tile setup and hold, every mode and corner | no negative slack | setup +0.101 ns, hold +0.000023 ns; shift times `scan_enable` into all 4,049 SE pins (+3.42 ns) | 4a009d5 | r15, whole `signoff run --record` (runs/top_route.rst section 23) | met |
 | Flat timing across both levels | closes in every mode | func slow setup -32.4 ps, hold -24.3 ps; func fast hold -34.2 ps; shift slow setup +63.0 ps, hold -24.3 ps; tile-edge paths: setup +98.6 ps, hold +3.0 ps at fast | 4a542dc | r16 (`make flat-timing`, runs/top_route.rst section 25) | open |
-| Port registers about their mean clock arrival | within 5% of the period (55.6 ps) | 0.116 / 0.131 / 0.140 ns at SS / TT / FF (224 / 14 / 14 of 2,162 over); own check: spread 186.1 ps at the clk port registers and 92.3 ps at the tile clock pins | 4a009d5 | r15e (runs/top_route.rst section 23, `check-targets-top`) | open |
-| Clock slew | at most 60 ps | 55.1 ps at TT | 4a009d5 | r15e | met |
+| Port registers about their mean clock arrival | within 5% of the period (55.6 ps) | 0.058 ns at SS (4 of 2,162 over: the moved chain heads of row 3), within the window at TT and FF | 4a542dc | r16, whole `signoff run --record` (runs/top_route.rst section 25) | open |
+| Clock slew | at most 60 ps | 106.6 ps at TT on 4 clock pins of moved chain heads (`scan_head[19]`) | 4a542dc | r16 | open |
 | Slew, capacitance and fanout | sign-off's limits | no pin over its slew or capacitance limit at any corner | 4a542dc | r16 (sign-off's electrical check) | met |
 | Modes and scan | functional and scan shift, full scan, clock gating | scan shift 41 of 41 (top, r16) and 5 of 5 (tile, r15) on the final netlists; 45,249 top and 4,049 tile scan flip-flops on a chain (the reset synchronizers, data synchronizers' first stages and four APB-side flops with an asynchronous clear stay off, doc/plan.rst section 8.3); shift sign-off times `scan_enable` into every SE pin | 4a542dc; 4a009d5 | r16 (`make check-scan-top`), r15 (`make check-scan-tile`) | met |
 | Tile utilization | 54% | 54.0% at floorplan, 54.57% placed | 7bd2ae2; 3d4243a | `check-targets-tile`; p11 (runs/tile_route.rst) | met |
@@ -54,13 +54,13 @@ measured figure. The run named in a row is described in the record given with it
 | Coverage and mutants | lines and branches 90%; mutants 85% of all and 70% of control | top: lines 99.8%, branches 99.7%, mutants 29 of 30 and 18 of 20; tile: passes | 4a009d5 | r15e, r15 whole runs | met |
 | Four-state control outputs after reset | none unknown | top 15 of 15 (r15e); tile 4 of 4 (r12) | 4a009d5; 395e030 | `check-xprop-top`, `check-xprop-tile` | met |
 | Protocol models | no error | no error found | 3a1a738 | `make model` (doc/models.rst) | met |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS (28 passed, recorded); top SIGNOFF FAIL with 24 passed: slack, clocks, electrical and constrained open, exceptions failed on the shift mode's two `scan_enable` false paths, since listed as a tool row with `make check-shift-exceptions` in its place; routing, drc, lvs, ir and crossings pass | 4a009d5 | r15 and r15e (runs/top_route.rst section 23); no `make signoff` from a clean checkout of this flow | open |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS (28 passed, recorded); top SIGNOFF FAIL with 24 passed: slack, clocks (port skew at SS, clock slew at TT) and constrained open, exceptions open on its tool row, electrical failed only on the stale pending row that the run asked to remove (removed since); routing, drc, lvs, ir and crossings pass | 4a542dc | r16 (runs/top_route.rst section 25); no `make signoff` from a clean checkout of this flow | open |
 
 ## 2 Closed and open
 
 The tile is signed off: its whole `signoff run --record` ends in SIGNOFF PASS (28 passed) on run r15's database,
-run again at 4a542dc. On the top, run r16 (4a542dc) closes routing, drc, lvs, static IR drop, slew, capacitance,
-clock slew, crossings, scan shift and the bench on the routed netlists; its whole `signoff run --record` had not ended when this was written: slack is open and the clocks, sdc, constrained, exceptions and routing checks were still running.
+run again in run r16's session (the tile's inputs are unchanged since 4a009d5). On the top, run r16 (4a542dc) closes routing, drc, lvs, static IR drop, slew, capacitance,
+crossings, scan shift and the bench on the routed netlists; its whole `signoff run --record` ends in SIGNOFF FAIL with 24 passed (slack, clocks, constrained and exceptions open; electrical failed only on its stale pending row, removed since).
 
 Run r16 is r15's layout (both levels laid out for the reset repairs and the shift constraints, runs/reset_repairs.rst,
 runs/shift_constraints.rst) with two trim stages after the ECO route (flow/tcm_top/trim.tcl, trim_repair.tcl,
@@ -77,7 +77,7 @@ These items of the top are open.
 - Hold at every corner on the AXI inputs into the north band's gated registers (`u_axi_slave.skid_*`,
   `head_data`), worst -52.5 ps at FF (signoff/pending `tcm_top:slack`); the trim's hold repair stopped with
   RSZ-0064 there. Setup at SS misses by 6.1 ps on 7 endpoints.
-- Port register skew: the own reading of r16's sign-off arrivals puts the worst port register 57.6 ps from the mean at SS (four moved chain heads, over the 55.6 ps window) and 44.5 / 44.1 ps at TT / FF (`tcm_top:clocks`, sign-off's figure to come).
+- Port register skew 0.058 ns at SS (four moved chain heads of row 3) and clock slew 106.6 ps at TT on four moved heads' clock pins (`tcm_top:clocks`): the heads' new leaf nets reach them over up to 40 um.
 - The shift mode's two `scan_enable` false paths: sign-off's constrained check takes them for crossings without a
   bound (`tcm_top:constrained:crossings/shift`), and its exceptions check reported on r15e that they match no path, which `make check-shift-exceptions` contradicts (`tcm_top:exceptions:paths`, a tool row).
 - Flat timing: hold in both modes.
