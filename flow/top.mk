@@ -76,7 +76,7 @@ endef
 # Stages
 # ============================================================================
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-global top-place top-picture top-floorplan-picture top-check top-cts top-groute top-route top-eco top-eco-route top-trim top-trim-repair top-final top-zoom top-pdn-drc top-ir-probe
+.PHONY: top-views top-synth top-floorplan top-pdn top-global top-place top-picture top-floorplan-picture top-check top-cts top-groute top-route top-eco top-eco-route top-trim top-trim-repair top-hold top-final top-zoom top-pdn-drc top-ir-probe
 
 # One session per corner, each from the tile's SDC without its driving cell.
 TOP_VIEW_RUN = TILE_DB=$(TOP_TILE_DB) TILE_SDC=$(ROOT)/flow/tcm_tile/tcm_tile.sdc \
@@ -210,6 +210,17 @@ top-trim-repair: top-trim
 	  $(subst -threads $(TOP_THREADS),-threads $(TOP_ROUTE_THREADS),$(TOP_OPENROAD)) \
 	    -log $(TOP_BUILD)/logs/6_trim_repair.log $(TOP_FLOW)/trim_repair.tcl >/dev/null)
 
+# Delay cells in front of the endpoints whose hold misses in sign-off's view
+# and a clock driver of their own for the moved chain heads, on the trim's
+# routed database (hold_fix.tcl), and a detailed route of only the changed
+# nets, at the route's thread count.
+top-hold: top-trim-repair
+	$(call top_stage,hold,$(TOP_STAMP)/trim_repair $(TOP_SETUP) $(TOP_FLOW)/hold_fix.tcl $(TOP_FLOW)/hold_procs.tcl $(TOP_FLOW)/eco_common.tcl $(TOP_FLOW)/trim_parasitics.tcl $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/flow_timing.tcl,\
+	  $(TOP_BUILD)/6_hold.odb,\
+	  export TOP_ROUTE_KEEP_DRC=$(TOP_ROUTE_KEEP_DRC) && \
+	  $(subst -threads $(TOP_THREADS),-threads $(TOP_ROUTE_THREADS),$(TOP_OPENROAD)) \
+	    -log $(TOP_BUILD)/logs/6_hold.log $(TOP_FLOW)/hold_fix.tcl >/dev/null)
+
 # ============================================================================
 # Final database, stream and picture
 # ============================================================================
@@ -278,13 +289,14 @@ top-ir-probe: top-pdn
 	  $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/ir_probe.tcl 2>&1 | tee $(TOP_BUILD)/logs/ir_probe.log | grep FLW-064; \
 	  test $${PIPESTATUS[0]} -eq 0
 
-# The final stage takes the trim's route; with TOP_TRIM=0 the ECO's route,
-# and with TOP_ECO=0 the route.
+# The final stage takes the hold stage's route; with TOP_HOLD=0 the trim's,
+# with TOP_TRIM=0 the ECO's route, and with TOP_ECO=0 the route.
 TOP_ECO  ?= 1
 TOP_TRIM ?= 1
-TOP_LAST_STAGE = $(if $(filter 1,$(TOP_ECO)),$(if $(filter 1,$(TOP_TRIM)),trim_repair,eco_route),route)
+TOP_HOLD ?= 1
+TOP_LAST_STAGE = $(if $(filter 1,$(TOP_ECO)),$(if $(filter 1,$(TOP_TRIM)),$(if $(filter 1,$(TOP_HOLD)),hold,trim_repair),eco_route),route)
 TOP_FINAL_FROM = $(TOP_LAST_STAGE)
-TOP_FINAL_DB   = $(if $(filter trim_repair,$(TOP_LAST_STAGE)),6_trim,$(if $(filter eco_route,$(TOP_LAST_STAGE)),6_eco,6_route))
+TOP_FINAL_DB   = $(if $(filter hold,$(TOP_LAST_STAGE)),6_hold,$(if $(filter trim_repair,$(TOP_LAST_STAGE)),6_trim,$(if $(filter eco_route,$(TOP_LAST_STAGE)),6_eco,6_route)))
 
 top-final: top-$(subst _,-,$(TOP_LAST_STAGE))
 	@test -f $(TILE_OUT)/7_final.gds || { echo "top final: no routed tile stream in $(TILE_OUT)"; exit 1; }
