@@ -299,6 +299,20 @@ proc hf::feed_heads {reach} {
     }
     [$copy findITerm A] connect $input
     [$copy findITerm Y] connect $net
+    # The copy's wire loads the input net's driver, mostly a BUFx4 of the
+    # tree's delay chains: on r17 its delay at SS rose from 33 to 47-58 ps
+    # and the heads arrived up to 66 ps after the mean. A driver weaker
+    # than BUFx8 becomes a BUFx8 of its flavour.
+    set feeder [[$input getFirstOutput] getInst]
+    set kind [[$feeder getMaster] getName]
+    if {[regexp {^BUFx(2|3|4|4f|5)_ASAP7_75t_(R|L|SL)$} $kind -> drive flavour]} {
+      set stronger [[ord::get_db] findMaster BUFx8_ASAP7_75t_$flavour]
+      set touched [$feeder isDoNotTouch]
+      $feeder setDoNotTouch 0
+      $feeder swapMaster $stronger
+      $feeder setDoNotTouch $touched
+      utl::info FLW 631 "[$feeder getName] ($kind) made a [$stronger getName] for the copy's wire."
+    }
     foreach clock $clocks {
       $clock disconnect
       $clock connect $net
