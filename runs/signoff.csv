@@ -67,16 +67,16 @@ tcm_top,bench_weights_ls_turn_ratio_most,0.25
 tcm_top,bench_weights_ls_wait_cycles,1
 tcm_top,bench_workload_end_ns,1211.6
 tcm_top,bench_workload_start_ns,858
-tcm_top,cell_area_um2,12163.3
+tcm_top,cell_area_um2,12192.5
 tcm_top,core_area_um2,146395
 tcm_top,die_area_um2,148275
 tcm_top,excepted_endpoints,26648
 tcm_top,exceptions,16
-tcm_top,hold_slack_ns,-0.052472
+tcm_top,hold_slack_ns,-0.009223
 tcm_top,max_delays_ns,1.111
 tcm_top,period_ns,1.111
-tcm_top,power_mw,306.145
-tcm_top,setup_slack_ns,-0.006055
+tcm_top,power_mw,306.218
+tcm_top,setup_slack_ns,-0.007797
 tcm_top,synth_cells,48291
 tcm_top,timed_endpoints,72606
-tcm_top,wire_length_um,1.5253e+06
+tcm_top,wire_length_um,1.526e+06
