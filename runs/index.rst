@@ -108,6 +108,9 @@ top r15e ECO           4a009d5   ECO, routed again      -0.076    -0.23     -0.0
 top r15e sign-off      4a009d5   whole signoff run      -0.097    -0.797    -0.060    0         0      n/r              top_route.rst
 top r16 trim           4a542dc   trim, routed again     -0.006    -0.01     -0.061    0         0      n/r              top_route.rst
 top r16 sign-off       4a542dc   whole signoff run      -0.006    -0.029    -0.052    0         0      n/r              top_route.rst
+top r17 hold           680ac95   hold stage, routed     -0.006    -0.01     -0.018    0         0      n/r              top_route.rst
+top r17b hold          c964333   hold stage, routed     -0.006    -0.01     -0.018    0         0      n/r              top_route.rst
+top r17b sign-off      c964333   whole signoff run      -0.008    -0.029    -0.009    0         0      n/r              top_route.rst
 =====================  ========  =====================  ========  ========  ========  ========  =====  ===============  ======================
 
 2 History
@@ -118,13 +121,13 @@ The state of both levels after each run of record, oldest first, is kept in `Run
 3 Pictures
 ==========
 
-Each picture is named by its run. runs/tcm_top_r16_floorplan.png (and r15's before it) is a generated file,
-committed with its generator. It was drawn from run r16's final database by the command below, through flow/tcm_top/floorplan_shapes.py
+Each picture is named by its run. runs/tcm_top_r17b_floorplan.png (and r16's and r15's before it) is a generated file,
+committed with its generator. It was drawn from run r17b's final database by the command below, through flow/tcm_top/floorplan_shapes.py
 (OpenROAD) and flow/tcm_top/floorplan_picture.py (KLayout).
 
 .. code-block:: text
 
-   make top-floorplan-picture TOP_FLOORPLAN_PNG=runs/tcm_top_r16_floorplan.png
+   make top-floorplan-picture TOP_FLOORPLAN_PNG=runs/tcm_top_r17b_floorplan.png
 
 Each standard cell is drawn as a filled box by what it is. A cell whose name holds ``station`` or ``scan_head`` is
 a station, a cell that drives a clock net belongs to the clock tree, and a cell named ``u_return.g_landing*``
