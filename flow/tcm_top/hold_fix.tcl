@@ -6,9 +6,11 @@
 # driver at their place, puts delay cells in front of each endpoint whose
 # hold misses in sign-off's view, legalizes the new cells, and routes only
 # the changed nets, keeping every other wire. On r16 the trim's own hold
-# repair ran on the placement estimate of its changed clock nets, met hold
-# there (-27.3 ps at FF) and placed one delay cell (RSZ-0064); their routed
-# wires then left 322 endpoints short at FF, worst -52.5 ps.
+# repair read -27.3 ps at FF before its route, on the placement estimate of
+# the nets it changed and on the flow's two-corner port budgets (see
+# hf::measure_corrections), and placed one delay cell (RSZ-0064); sign-off
+# then found 322 endpoints short at FF, worst -52.5 ps (runs/top_route.rst
+# section 27).
 set ::clock_tree_built 1
 set input_db 6_trim.odb
 source $::env(TOP_FLOW)/setup.tcl
@@ -50,9 +52,10 @@ set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB
 unset_dont_use $delay_cells
 hf::measure_corrections
 
-# The endpoints short of the margin in the flow's view, the worst first; the
-# flow reads port paths' hold worse than sign-off does, so this holds every
-# endpoint that sign-off finds short.
+# The endpoints short of the margin in the flow's view, the worst first. The
+# flow reads port paths' hold worse than sign-off does and register paths'
+# alike, so the list takes in every endpoint that sign-off finds short;
+# hf::repair_pin reads each in sign-off's view and leaves those that meet.
 set ends {}
 foreach end [sta::find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
                -slack_max $hf::hold_margin] {

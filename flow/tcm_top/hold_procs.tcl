@@ -101,6 +101,9 @@ proc hf::resize {name master} {
 # Delay cells in front of one endpoint pin until sign-off's view of its hold
 # meets the margin at both corners, while its setup at SS keeps its margin.
 # Returns {cells added, hold at SS, hold at FF, setup} after the repair.
+# Only the repaired endpoint's setup is read: a cell's input also loads the
+# net that it is put on, and the other loads' setup is not checked (r17b:
+# the read_wrap path 2.0 ps later through a shared input buffer).
 proc hf::repair_pin {pin} {
   variable hold_margin
   variable setup_margin
@@ -147,10 +150,10 @@ proc hf::repair_pin {pin} {
   return [list [llength $cells] $hs $hf $su]
 }
 
-# The pin on the endpoint's worst hold path at the corner whose branch has
-# the most setup slack at SS (sign-off's view taken as a port path's: the
-# flow's slack less the SS correction), among the cell inputs ahead of the
-# endpoint. Returns {pin slack} or {} when none has the room.
+# Of the cell inputs on the endpoint's worst hold path at the corner, ahead
+# of the endpoint, the one with the most setup slack at SS through it
+# (sign-off's view taken as a port path's: the flow's slack less the SS
+# correction). Returns {pin slack}, or {} when none has the room.
 proc hf::branch_pin {pin corner} {
   variable corrections
   variable room
