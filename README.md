@@ -59,8 +59,8 @@ measured figure. The run named in a row is described in the record given with it
 ## 2 Closed and open
 
 The tile is signed off: its whole `signoff run --record` ends in SIGNOFF PASS (28 passed) on run r15's database,
-run again in run r17b's session (the tile's inputs are unchanged since 4a009d5). On the top, run r17b (c964333)
-closes routing, drc, lvs, static IR drop, slew, capacitance, port skew, clock slew, crossings, scan shift and the
+run again in run r17b's session (the tile's inputs are unchanged since 4a009d5). On the top, run r17b (c964333;
+3e81843, which changed only comments, gives the same final netlist and DEF, runs/top_route.rst section 27) closes routing, drc, lvs, static IR drop, slew, capacitance, port skew, clock slew, crossings, scan shift and the
 bench on the routed netlists; its whole `signoff run --record` ends in SIGNOFF FAIL with 25 passed (slack,
 constrained and exceptions open; clocks failed only on its pending row, removed since).
 
