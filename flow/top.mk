@@ -195,8 +195,8 @@ top-eco-route: top-eco
 # Targeted repairs of the ECO's routed database (trim.tcl): clock feeds of
 # the port registers and of the long clock nets, the upper tile rows' chain
 # heads, delay cells on setup paths, then design, setup and hold repair on
-# parasitics with the kit's via resistances, and a detailed route of only
-# the changed nets (trim_repair.tcl, a session of its own, at the route's
+# parasitics with the kit's via resistances, and a detailed route of every
+# net along its guide (trim_repair.tcl, a session of its own, at the route's
 # thread count).
 top-trim: top-eco-route
 	$(call top_stage,trim,$(TOP_STAMP)/eco_route $(TOP_SETUP) $(TOP_FLOW)/trim.tcl $(TOP_FLOW)/trim_parasitics.tcl $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/flow_timing.tcl,\
@@ -204,7 +204,7 @@ top-trim: top-eco-route
 	  $(TOP_ECO_OPENROAD) -log $(TOP_BUILD)/logs/6_trim.log $(TOP_FLOW)/trim.tcl >/dev/null)
 
 top-trim-repair: top-trim
-	$(call top_stage,trim_repair,$(TOP_STAMP)/trim $(TOP_SETUP) $(TOP_FLOW)/trim_repair.tcl $(TOP_FLOW)/trim_parasitics.tcl $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/flow_timing.tcl,\
+	$(call top_stage,trim_repair,$(TOP_STAMP)/trim $(TOP_SETUP) $(TOP_FLOW)/trim_repair.tcl $(TOP_FLOW)/eco_common.tcl $(TOP_FLOW)/trim_parasitics.tcl $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/flow_timing.tcl,\
 	  $(TOP_BUILD)/6_trim.odb,\
 	  export TOP_ROUTE_KEEP_DRC=$(TOP_ROUTE_KEEP_DRC) && \
 	  $(subst -threads $(TOP_THREADS),-threads $(TOP_ROUTE_THREADS),$(TOP_OPENROAD)) \

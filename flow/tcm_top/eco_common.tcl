@@ -1,10 +1,9 @@
 # ----------------------------------------------------------------------------
 # eco_common.tcl : procedures of the top's ECO stages on a routed database
 # ----------------------------------------------------------------------------
-# Sourced by hold_fix.tcl. eco.tcl, eco_route.tcl, trim.tcl and
-# trim_repair.tcl hold their own copies of these procedures, written before
-# this file; moving them here would change those stages' inputs and run
-# them again.
+# Sourced by hold_fix.tcl and trim_repair.tcl. eco.tcl, eco_route.tcl,
+# trim.tcl and trim_repair.tcl hold their own copies of the timing and net
+# procedures, written before this file.
 namespace eval eco {}
 
 # Worst setup at SS and hold at SS and FF with the endpoint count, and the
@@ -99,4 +98,33 @@ proc eco::report_routed {name} {
   report_checks -path_delay min -group_path_count 5 -corner fast -digits 1 >> $report
   report_checks -path_delay min -group_path_count 5 -corner slow -digits 1 >> $report
   report_check_types -max_slew -max_capacitance -violators                 >> $report
+}
+
+# Wires of every signal net removed, so that the router takes each net
+# again along its guide.
+proc eco::unwire_all {} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
+# Routes the nets without wires and keeps every other wire. The router can
+# stop with DRT-1231 (a pin without an access point) on a net that the edit
+# did not touch, once it rips that net up; every wire is then removed and
+# the whole design routed again along the guides, as eco_route.tcl does.
+proc eco::route_changed {name} {
+  if {![catch {route_detail $name} message options]} return
+  if {$message ne "DRT-1231"} {
+    return -options $options $message
+  }
+  set cleared [eco::unwire_all]
+  utl::warn FLW 632 "Detailed route to $name stopped with DRT-1231; wires of $cleared nets removed, every net routed again along its guide."
+  route_detail $name
 }

@@ -114,9 +114,9 @@ if {[info exists ::env(TOP_HOLD_STOP)] && $::env(TOP_HOLD_STOP) eq "groute"} {
 # Detailed route
 # ============================================================================
 
-# In the same session as the incremental global route, as in
-# trim_repair.tcl: only the nets without wires are routed.
-route_detail 6_hold
+# In the same session as the incremental global route: only the nets
+# without wires are routed, and the whole design again on DRT-1231.
+eco::route_changed 6_hold
 
 # ============================================================================
 # Check on the routed wires

@@ -12,6 +12,7 @@ set_propagated_clock [all_clocks]
 
 # The flow's own exceptions (flow_timing.tcl).
 source $::env(TOP_FLOW)/flow_timing.tcl
+source $::env(TOP_FLOW)/eco_common.tcl
 
 set top_layer $::env(TOP_MAX_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
@@ -130,10 +131,14 @@ write_db $build/6_trim_groute.odb
 # Detailed route
 # ============================================================================
 
-# In the same session as the incremental global route: only the nets
-# without wires are routed, and the router keeps every other net's wires.
-# Read back from the database in a session of its own, the guides stopped
-# the router with a segmentation fault (run r16, runs/top_route.rst).
+# In the same session as the incremental global route, since the guides
+# read back from the database in a session of their own stopped the router
+# with a segmentation fault (run r16, runs/top_route.rst). Every net is
+# routed again along its guide, as after the ECO: given the old wires of
+# the unchanged nets, this OpenROAD's router stopped with DRT-1231 (a pin
+# without an access point) on a net that the repairs had not touched.
+set cleared [eco::unwire_all]
+utl::info FLW 633 "Wires of $cleared nets removed; every net is routed again along its guide."
 route_detail 6_trim
 
 # ============================================================================
