@@ -111,6 +111,8 @@ top r16 sign-off       4a542dc   whole signoff run      -0.006    -0.029    -0.0
 top r17 hold           680ac95   hold stage, routed     -0.006    -0.01     -0.018    0         0      n/r              top_route.rst
 top r17b hold          c964333   hold stage, routed     -0.006    -0.01     -0.018    0         0      n/r              top_route.rst
 top r17b sign-off      c964333   whole signoff run      -0.008    -0.029    -0.009    0         0      n/r              top_route.rst
+tile r18 sign-off      7831097   clean, sign-off        +0.101    0.0       +0.000    n/r       0      n/r              top_route.rst
+top r18e ECO           7831097   clean, ECO routed      -0.036    -0.96     -0.031    0         0      n/r              top_route.rst
 =====================  ========  =====================  ========  ========  ========  ========  =====  ===============  ======================
 
 2 History
