@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 # Sourced by hold_fix.tcl and trim_repair.tcl. eco.tcl, eco_route.tcl,
 # trim.tcl and trim_repair.tcl hold their own copies of the timing and net
-# procedures, written before this file.
+# procedures, and eco_route.tcl its own loop of eco::unwire_all, written
+# before this file.
 namespace eval eco {}
 
 # Worst setup at SS and hold at SS and FF with the endpoint count, and the
