@@ -123,7 +123,8 @@ The state of both levels after each run of record, oldest first, is kept in `Run
 3 Pictures
 ==========
 
-Each picture is named by its run. runs/tcm_top_r17b_floorplan.png (and r16's and r15's before it) is a generated file,
+Each picture is named by its run. runs/tcm_top_r18e_floorplan.png is r18's ECO-routed database, drawn the same way
+(runs/top_route.rst section 29). runs/tcm_top_r17b_floorplan.png (and r16's and r15's before it) is a generated file,
 committed with its generator. It was drawn from run r17b's final database by the command below, through flow/tcm_top/floorplan_shapes.py
 (OpenROAD) and flow/tcm_top/floorplan_picture.py (KLayout).
 

@@ -54,7 +54,7 @@ measured figure. The run named in a row is described in the record given with it
 | Coverage and mutants | lines and branches 90%; mutants 85% of all and 70% of control | top: lines 99.8%, branches 99.7%, mutants 29 of 30 and 18 of 20; tile: passes | c964333 | r17b, tile_s7 whole runs | met |
 | Four-state control outputs after reset | none unknown | top 15 of 15 (r17b's session); tile 4 of 4 (r12) | c964333; 395e030 | `check-xprop-top`, `check-xprop-tile` | met |
 | Protocol models | no error | no error found | 3a1a738 | `make model` (doc/models.rst) | met |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS (28 passed, recorded, tile_s7); top SIGNOFF FAIL with 25 passed: slack and constrained open, exceptions open on its tool row, clocks failed only on the pending row that the run asked to remove (removed since, 11f0b45); routing, drc, lvs, ir, electrical and crossings pass | c964333 | r17b (runs/top_route.rst section 27); a clean build of this flow gives another layout (r18, section 29), whose top sign-off has not been run | open |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS (28 passed, recorded, tile_s7); top SIGNOFF FAIL with 25 passed: slack and constrained open, exceptions open on its tool row, clocks failed only on the pending row that the run asked to remove (removed since, 11f0b45); routing, drc, lvs, ir, electrical and crossings pass | c964333 | r17b (runs/top_route.rst section 27); a clean build of this flow (r18: 7831097, trim repair again with 3307a60; section 29) gives another layout, whose top sign-off has not been run | open |
 
 ## 2 Closed and open
 
