@@ -52,7 +52,14 @@ for {set round 0} {$round < 3} {incr round} {
   if {[llength $reset_buffers] == 0} {
     break
   }
-  remove_buffers {*}[lmap inst $reset_buffers {$inst getName}]
+  # One buffer at a time, in name order: remove_buffers frees a list of
+  # buffers in an order of its own that changes from run to run, and the
+  # database gives freed places in its instance table to the instances
+  # created later (the scan_out buffers below, the repairs of later stages),
+  # so the database's instance order, which later stages walk, changed with it.
+  foreach name [lsort [lmap inst $reset_buffers {$inst getName}]] {
+    remove_buffers $name
+  }
   incr removed [llength $reset_buffers]
 }
 utl::info FLW 527 "Core reset: $removed synthesis buffers removed, [llength $reset_nets] nets."

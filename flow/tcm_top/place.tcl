@@ -99,7 +99,10 @@ detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement -max_displacement {2000 400}
-optimize_mirroring
+# No optimize_mirroring: from one database it flipped a different set of
+# cells from run to run (26,347 to 26,351 of them, 12 orientations apart,
+# with one thread as with six), and every later stage took the difference
+# on. It shortened the wires by 0.8% (runs/top_route.rst section 29.5).
 check_placement -verbose
 
 # ============================================================================
