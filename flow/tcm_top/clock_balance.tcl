@@ -273,8 +273,15 @@ proc cb::lift {target threshold limit estimate} {
     utl::info FLW 561 [format "Clock branch %s (%d sinks at %.1f ps) fed from %s, about %.1f ps earlier." \
       [$head getName] $sinks $mean [$net getName] $gain]
   }
-  foreach old [lsort -unique $olds] {
-    prune $old
+  # In name order: sorted as handles, the nets went in address order, which
+  # changes from run to run, and so did the order in which their buffers were
+  # freed and their places in the instance table reused. A net that an
+  # earlier prune removed is no longer found.
+  foreach name [lsort -unique [lmap old $olds {$old getName}]] {
+    set old [[ord::get_db_block] findNet $name]
+    if {$old ne "NULL"} {
+      prune $old
+    }
   }
   return $count
 }

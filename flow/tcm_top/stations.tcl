@@ -101,7 +101,8 @@ proc core_reset_tree {block} {
       }
     }
   }
-  set nets [lsort -unique $nets]
+  # In name order, not the handles' address order, which changes between runs.
+  set nets [lmap name [lsort -unique [lmap net $nets {$net getName}]] {$block findNet $name}]
   set buffers {}
   set queue $nets
   while {[llength $queue]} {

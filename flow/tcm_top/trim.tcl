@@ -151,8 +151,9 @@ proc trim::port_registers {} {
     }
   }
   set registers {}
-  foreach inst [lsort -unique $found] {
-    set db [sta::sta_to_db_inst $inst]
+  # In name order, not the handles' address order, which changes between runs.
+  foreach name [lsort -unique [lmap inst $found {[sta::sta_to_db_inst $inst] getName}]] {
+    set db [[ord::get_db_block] findInst $name]
     # Clock gates are no sinks of the tree and count in no mean.
     if {[[$db getMaster] isSequential] && ![[$db getMaster] isBlock] && ![cb::is_gate $db] &&
         [$db findITerm CLK] ne "NULL"} {
@@ -381,7 +382,8 @@ proc trim::mend_clock {} {
     lappend long [$iterm getNet]
   }
   close $channel
-  set long [lsort -unique $long]
+  # In name order, not the handles' address order, which changes between runs.
+  set long [lmap name [lsort -unique [lmap net $long {$net getName}]] {[ord::get_db_block] findNet $name}]
   foreach net $long {
     utl::info FLW 594 "Clock net [$net getName] has a pin over the slew limit; its cells are fed anew."
     foreach load [cb::loads $net] {
