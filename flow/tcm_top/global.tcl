@@ -52,11 +52,13 @@ for {set round 0} {$round < 3} {incr round} {
   if {[llength $reset_buffers] == 0} {
     break
   }
-  # One buffer at a time, in name order: remove_buffers frees a list of
-  # buffers in an order of its own that changes from run to run, and the
-  # database gives freed places in its instance table to the instances
-  # created later (the scan_out buffers below, the repairs of later stages),
-  # so the database's instance order, which later stages walk, changed with it.
+  # One buffer at a time, in name order. Given the whole list, the buffers
+  # were freed in an order that changed from run to run (the list followed
+  # core_reset_tree's sort of net handles, which are addresses, and
+  # remove_buffers may also take its own order; the two causes were not
+  # separated). The database gives freed places in its instance table to
+  # the instances created later (the scan_out buffers below, the repairs of
+  # later stages), so the instance order, which later stages walk, changed.
   foreach name [lsort [lmap inst $reset_buffers {$inst getName}]] {
     remove_buffers $name
   }
