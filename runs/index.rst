@@ -113,6 +113,8 @@ top r17b hold          c964333   hold stage, routed     -0.006    -0.01     -0.0
 top r17b sign-off      c964333   whole signoff run      -0.008    -0.029    -0.009    0         0      n/r              top_route.rst
 tile r18 sign-off      7831097   clean, sign-off        +0.101    0.0       +0.000    n/r       0      n/r              top_route.rst
 top r18e ECO           7831097   clean, ECO routed      -0.036    -0.96     -0.031    0         0      n/r              top_route.rst
+top r18 trim route     3307a60   trim route, stopped    n/r       n/r       n/r       n/r       992    n/r              top_route.rst
+top p19 placement      8fe9cf9   placed, run twice      +0.001    0.0       -0.023    n/r       n/r    n/r              top_route.rst
 =====================  ========  =====================  ========  ========  ========  ========  =====  ===============  ======================
 
 2 History

@@ -54,7 +54,7 @@ measured figure. The run named in a row is described in the record given with it
 | Coverage and mutants | lines and branches 90%; mutants 85% of all and 70% of control | top: lines 99.8%, branches 99.7%, mutants 29 of 30 and 18 of 20; tile: passes | c964333 | r17b, tile_s7 whole runs | met |
 | Four-state control outputs after reset | none unknown | top 15 of 15 (r17b's session); tile 4 of 4 (r12) | c964333; 395e030 | `check-xprop-top`, `check-xprop-tile` | met |
 | Protocol models | no error | no error found | 3a1a738 | `make model` (doc/models.rst) | met |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS (28 passed, recorded, tile_s7); top SIGNOFF FAIL with 25 passed: slack and constrained open, exceptions open on its tool row, clocks failed only on the pending row that the run asked to remove (removed since, 11f0b45); routing, drc, lvs, ir, electrical and crossings pass | c964333 | r17b (runs/top_route.rst section 27); a clean build of this flow (r18: 7831097, trim repair again with 3307a60; section 29) gives another layout, whose top sign-off has not been run | open |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS (28 passed, recorded, tile_s7); top SIGNOFF FAIL with 25 passed: slack and constrained open, exceptions open on its tool row, clocks failed only on the pending row that the run asked to remove (removed since, 11f0b45); routing, drc, lvs, ir, electrical and crossings pass | c964333 | r17b (runs/top_route.rst section 27); a clean build of this flow (r18: 7831097, trim repair again with 3307a60; section 29) gives another layout, whose trim repair route did not converge and whose top sign-off has not been run; the tile signs off on r18 (SIGNOFF PASS, 29 passed, 7831097) | open |
 
 ## 2 Closed and open
 
@@ -96,12 +96,20 @@ These items of the top are open.
 - The clock distribution designed from the floorplan (doc/plan.rst section 8.5, review rows R18 to R25) is not
   built; the trim and hold stages mend the tree that the tree builder made.
 - `make signoff` from a clean checkout has not run to its end on this flow. Run r18 (runs/top_route.rst section
-  29) laid out both levels from an empty build folder. The tile repeats r15's and signs off (SIGNOFF PASS, 29
-  passed). The top's layout differs from r17b's from a stage between synthesis and global route on, so the top's
-  figures in the table above are not yet those of a clean build. The top's trim repair stage stopped in its detailed
-  route with DRT-1231 (section 29.2). With 3307a60 it routes every net along its guides; that route had not ended
-  when run r18 was stopped, so the top's hold and final stages, its sign-off, flat timing and the own
-  scripts have not run on r18.
+  29) laid out both levels from an empty build folder at 7831097. The tile repeats r15's and signs off (SIGNOFF
+  PASS, 29 passed). The top's trim repair stage stopped in its detailed route with DRT-1231 (section 29.2); with
+  3307a60 it routes every net along its guides, and that route no longer converged: 164 violations after its
+  seventeenth iteration, 992 after its eighteenth, 2 h 35 min in, when it was stopped (section 29.4; at its tenth
+  and fifteenth iterations every violation lay in two windows near the keep-out). So the top's hold and final stages, its sign-off, flat timing and the own scripts
+  have not run on r18, and the top's figures in the table above are r17b's, not a clean build's.
+- The top's layout did not repeat from one build to the next, even on one machine (section 29.5): the global stage's
+  buffer removal, placement's optimize_mirroring and the clock balance's prune chose in an order that changes from
+  run to run. 8fe9cf9 and 329d1dd make the global, placement and clock tree stages repeat (each shown by two runs
+  giving the same database); placement no longer mirrors cells, which leaves 0.8% more wire after legalization.
+  The later stages (global route, route, ECO, trim, trim repair, hold, final) have not been run twice, and
+  trim.tcl's two changes of 329d1dd have not run. Until the whole flow repeats, a clean build
+  cannot be expected to give the figures of runs/signoff.csv, and the top's record check may fail on a clean build.
+  The top has not been laid out to its end with these changes.
 
 runs/top_route.rst section 28 lists what has not yet been tried on each item. The run-by-run history of both levels
 is in runs/history.rst. flow/tcm_top/trim_route.tcl, a detailed route of the trim in a session of its own, ran at
